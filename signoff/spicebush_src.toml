@@ -26,3 +26,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched after global placement"
+
+[timing]
+max_delay_ns = 10.0
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronously asserted resets, each reaching only its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift mode the reset synchronizers' flops are scan cells, and their data pins take the chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apply_req"]
+reason = "APPLY request, one pclk flop, into the core's request synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.ack", "u_cdc.staged_valid", "rst_core"]
+reason = "acknowledge, staged flag and core reset, single flops, into the APB status synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.window_x", "u_apb.window_y", "u_apb.bias", "u_apb.ambient", "u_apb.g_term*"]
+gated_by = ["u_cdc.u_req_sync*"]
+reason = "held configuration set, frozen while the request is up and captured through a clock gate enabled from the synchronized request"
