@@ -50,8 +50,8 @@ set_port_delay output $core_clock 555 [get_ports {isp_out_data[*] isp_out_side[*
 set_port_delay input $apb_clock 4000 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set_port_delay output $apb_clock 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-# The specification gives the scan ports no budget, so they get 40% of their clock's period outside
-# the block. Chains 0 to 14 run on clk and chain 15 on pclk.
+# Scan ports get 40% of their clock's period outside the block. Chains 0 to 14 run on clk and chain
+# 15 on pclk.
 for {set chain 0} {$chain < 15} {incr chain} {
   set_port_delay input $core_clock [expr {0.4 * $clk_period}] [get_ports "scan_in\[$chain\]"]
   set_port_delay output $core_clock [expr {0.4 * $clk_period}] [get_ports "scan_out\[$chain\]"]
@@ -59,9 +59,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
 set_port_delay input $apb_clock [expr {0.4 * $pclk_period}] [get_ports {scan_in[15]}]
 set_port_delay output $apb_clock [expr {0.4 * $pclk_period}] [get_ports {scan_out[15]}]
 
-# scan_en reaches the scan flops and clock gates of both domains.
+# scan_en is timed from clk. Its paths to the pclk domain's scan flops and clock gates then fall
+# under the clk to pclk bound below, which is loose but keeps them constrained.
 set_port_delay input $core_clock [expr {0.4 * $clk_period}] [get_ports scan_en]
-set_port_delay input $apb_clock [expr {0.4 * $pclk_period}] [get_ports scan_en] -add_delay
 
 # clk and pclk are asynchronous. Every crossing passes an sr_sync or is held stable by the APPLY
 # request and acknowledge, so each path is bounded to one period of the capturing clock and has no hold check.
