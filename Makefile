@@ -1,0 +1,143 @@
+# Spicebush-SRC build
+
+BUILD        ?= build
+NUM_CORES    ?= 8
+THREADS      ?= $(NUM_CORES)
+GATHER_DEPTH ?= 4
+FLOW_SDC     ?= constraints/flow.sdc
+MODE_SDCS    ?= constraints/func.sdc constraints/shift.sdc
+RTL_FILES    ?= rtl/sr_pkg.sv $(filter-out rtl/sr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+OPENROAD     ?= openroad
+YOSYS        ?= yosys
+STAGE        := flow/stage.sh
+
+SYNTH_DIR    := $(BUILD)/synth
+FLOW_DIR     := $(BUILD)/flow
+LOG_DIR      := $(BUILD)/logs
+NETLIST      := $(SYNTH_DIR)/spicebush_src.v
+
+# Flops must map to DFFHQN, whose scan twin is SDFH, and the RTL instantiates
+# ICGx1 itself. The platform sets this list after the design config, so it goes
+# on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+# slow corner views, for reading netlists back and for the constraint checks
+LIB_NLDM  := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT SLVT,\
+  $(LIB_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(LIB_NLDM)/fakeram_256x64.lib $(LIB_NLDM)/fakeram_32x46.lib
+CHECK_LIBS := $(SLOW_LIBS) $(LIB_NLDM)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+ORFS_WORK    := $(abspath $(SYNTH_DIR)/orfs)
+ORFS_NETLIST := $(ORFS_WORK)/results/asap7/spicebush_src/base/1_2_yosys.v
+ORFS_MAKE    := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
+  NUM_CORES=$(THREADS) RTL_FILES="$(abspath $(RTL_FILES))" FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  GATHER_DEPTH=$(GATHER_DEPTH) DONT_USE_CELLS="$(DONT_USE)"
+
+OR_ENV := FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(FLOW_SDC) NETLIST=$(NETLIST) SYNTH_DIR=$(SYNTH_DIR) \
+  PLATFORM_DIR=$(PLATFORM_DIR)
+OR_RUN := env $(OR_ENV) $(OPENROAD) -exit -no_init -threads $(THREADS)
+OR_COMMON := flow/setup.tcl $(FLOW_SDC) constraints/common.sdc
+
+# constraint check: database, SDC
+export CHECK_LIBS
+check_constraints = env CHECK_DB=$(1) CHECK_SDC=$(2) \
+  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_constraints.tcl
+
+.PHONY: all synth floorplan scan pdn global-place scan-stitch repair place \
+  check-floorplan-constraints check-placed-constraints check-placed test-check-placed \
+  check-own-failures ci-flow ci clean-flow
+
+all: place check-placed
+
+# synthesis
+synth:
+	@$(STAGE) $(NETLIST) $(LOG_DIR)/synth.log $(RTL_FILES) flow/config.mk flow/flatten.tcl -- \
+	  sh -c 'rm -rf $(ORFS_WORK) && $(ORFS_MAKE) $(ORFS_NETLIST) && \
+	  SYNTH_DIR=$(SYNTH_DIR) NETLIST=$(ORFS_NETLIST) LIB_FILES="$(SLOW_LIBS)" $(YOSYS) -c flow/flatten.tcl && \
+	  cp $(ORFS_WORK)/reports/asap7/spicebush_src/base/synth_stat.txt $(SYNTH_DIR)/synth_stat.txt'
+
+# floorplan, scan flops, power grid
+floorplan: synth
+	@$(STAGE) $(FLOW_DIR)/1_floorplan.odb $(LOG_DIR)/1_floorplan.log $(NETLIST) $(OR_COMMON) flow/floorplan.tcl -- \
+	  $(OR_RUN) flow/floorplan.tcl
+
+check-floorplan-constraints: floorplan
+	@$(STAGE) $(FLOW_DIR)/1_floorplan.constraints.ok $(LOG_DIR)/1_floorplan_constraints.log \
+	  $(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC) constraints/common.sdc scripts/check_constraints.tcl -- \
+	  sh -c '$(call check_constraints,$(FLOW_DIR)/1_floorplan.odb,$(FLOW_SDC)) && touch $(FLOW_DIR)/1_floorplan.constraints.ok'
+
+scan: floorplan check-floorplan-constraints
+	@$(STAGE) $(FLOW_DIR)/2_1_scan.odb $(LOG_DIR)/2_1_scan.log $(FLOW_DIR)/1_floorplan.odb $(OR_COMMON) \
+	  flow/clock_domain.tcl flow/scan_swap.tcl -- \
+	  $(OR_RUN) flow/scan_swap.tcl
+
+pdn: scan
+	@$(STAGE) $(FLOW_DIR)/2_2_pdn.odb $(LOG_DIR)/2_2_pdn.log $(FLOW_DIR)/2_1_scan.odb $(OR_COMMON) flow/pdn.tcl -- \
+	  $(OR_RUN) flow/pdn.tcl
+
+# placement, scan stitching, repair
+global-place: pdn
+	@$(STAGE) $(FLOW_DIR)/3_1_global_place.odb $(LOG_DIR)/3_1_global_place.log $(FLOW_DIR)/2_2_pdn.odb \
+	  $(OR_COMMON) flow/place.tcl -- \
+	  $(OR_RUN) flow/place.tcl
+
+scan-stitch: global-place
+	@$(STAGE) $(FLOW_DIR)/3_2_scan_stitch.odb $(LOG_DIR)/3_2_scan_stitch.log $(FLOW_DIR)/3_1_global_place.odb \
+	  $(SYNTH_DIR)/synchronizer_cells.txt $(OR_COMMON) flow/clock_domain.tcl flow/scan_stitch.tcl -- \
+	  $(OR_RUN) flow/scan_stitch.tcl
+
+repair: scan-stitch
+	@$(STAGE) $(FLOW_DIR)/3_place.odb $(LOG_DIR)/3_3_repair.log $(FLOW_DIR)/3_2_scan_stitch.odb $(OR_COMMON) \
+	  flow/repair.tcl -- \
+	  $(OR_RUN) flow/repair.tcl
+
+# The placed design is checked against the flow SDC and both sign-off modes.
+check-placed-constraints: repair
+	@for sdc in $(FLOW_SDC) $(MODE_SDCS); do \
+	  name=$$(basename $$sdc .sdc); \
+	  $(STAGE) $(FLOW_DIR)/3_place.$$name.ok $(LOG_DIR)/3_place_constraints_$$name.log \
+	    $(FLOW_DIR)/3_place.odb $$sdc constraints/common.sdc scripts/check_constraints.tcl -- \
+	    sh -c "$(call check_constraints,$(FLOW_DIR)/3_place.odb,$$sdc) && touch $(FLOW_DIR)/3_place.$$name.ok" \
+	    || exit 1; \
+	done
+
+place: repair check-placed-constraints
+
+# floorplan and scan targets of the placed design
+check-placed: place
+	@env $(OR_ENV) PLACED_DB=$(FLOW_DIR)/3_place.odb $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  scripts/check_placed.tcl > $(LOG_DIR)/check_placed.log 2>&1 || \
+	  { grep -E "^FAIL|Error" $(LOG_DIR)/check_placed.log; echo "check_placed: FAILED"; exit 1; }
+	@grep -E "^(utilization|SLVT|chains|check_placed)" $(LOG_DIR)/check_placed.log
+
+# The placed-design check must fail on a flipped bank and on a pin off its edge.
+test-check-placed: place
+	@for bad in flipped_bank moved_pin; do \
+	  env PLACED_DB=$(FLOW_DIR)/3_place.odb BAD_CASE=$$bad BAD_DB=$(FLOW_DIR)/bad_$$bad.odb \
+	    $(OPENROAD) -exit -no_init tests/cases/misplaced.tcl > $(LOG_DIR)/bad_$$bad.log 2>&1 || \
+	    { tail -n 5 $(LOG_DIR)/bad_$$bad.log; exit 1; }; \
+	  if env $(OR_ENV) PLACED_DB=$(FLOW_DIR)/bad_$$bad.odb $(OPENROAD) -exit -no_init scripts/check_placed.tcl \
+	      > $(LOG_DIR)/check_placed_$$bad.log 2>&1; then \
+	    echo "check_placed passed the bad case $$bad"; exit 1; \
+	  fi; \
+	  echo "check_placed failed on $$bad as it must:"; grep "^FAIL" $(LOG_DIR)/check_placed_$$bad.log; \
+	done
+
+check-own-failures: test-check-placed
+
+ci-flow: place check-placed test-check-placed
+
+ci:
+	scripts/ci.sh
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(LOG_DIR)

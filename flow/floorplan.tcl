@@ -1,0 +1,177 @@
+# Outline, macros, pins and taps
+source flow/setup.tcl
+
+read_verilog $::env(NETLIST)
+link_design spicebush_src
+read_sdc $::env(FLOW_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Outline
+# The core holds the cells at 53% of its area, macros counted as cells:
+#   core_area = (cell_area + macro_area) / 0.53, width = sqrt(1.6 * core_area)
+# Every DFFHQN is counted at the area of the SDFH that replaces it in the scan
+# stage, so the scan netlist is what fills 53%.
+set utilization 0.53
+set aspect 1.6
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+set site "NULL"
+foreach lib [$db getLibs] {
+  if {[$lib findSite asap7sc7p5t] ne "NULL"} {
+    set site [$lib findSite asap7sc7p5t]
+    break
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {$site_width * round(sqrt($aspect * $core_area) / $site_width)}]
+set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+# Eight rows of margin hold the pins and the row end caps.
+set margin [expr {8 * $row_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+source $platform/openRoad/make_tracks.tcl
+apply_settings
+
+# Macros
+proc find_macros {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set banks [find_macros fakeram_256x64]
+set delay_rams [find_macros fakeram_32x46]
+if {[llength $banks] != 8 || [llength $delay_rams] != 1} {
+  error "floorplan: expected 8 fakeram_256x64 and 1 fakeram_32x46, found [llength $banks] and [llength $delay_rams]"
+}
+set bank_by_index {}
+foreach inst $banks {
+  if {![regexp {bank\D*(\d)} [$inst getName] -> index] || [dict exists $bank_by_index $index]} {
+    error "floorplan: cannot tell the bank number of [$inst getName]"
+  }
+  dict set bank_by_index $index $inst
+}
+
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set delay_master [[lindex $delay_rams 0] getMaster]
+set delay_width [expr {[$delay_master getWidth] / double($dbu)}]
+set delay_height [expr {[$delay_master getHeight] / double($dbu)}]
+
+# Each quad is two banks with their pins facing a 10 um channel. The width
+# left over is shared between the west band with the ISP corridor, the centre
+# and the east band in the planned proportions of 54, 30.16 and 25 um.
+set channel 10.0
+set quad_width [expr {2 * $bank_width + $channel}]
+set spare [expr {$core_width - 2 * $quad_width}]
+set west_width [expr {$spare * 54.0 / 109.16}]
+set centre_width [expr {$spare * 30.16 / 109.16}]
+set corridor_start [expr {$west_width * 28.0 / 54.0}]
+set west_quad [expr {$west_width}]
+set east_quad [expr {$west_quad + $quad_width + $centre_width}]
+set east_band [expr {$east_quad + $quad_width}]
+
+# Parity 0 banks sit below parity 1 banks, 4 um apart, centred in height.
+set bank_gap 4.0
+set bank_bottom [expr {($core_height - 2 * $bank_height - $bank_gap) / 2}]
+set bank_top [expr {$bank_bottom + $bank_height + $bank_gap}]
+
+set columns [list \
+  0 $west_quad MY \
+  1 [expr {$west_quad + $bank_width + $channel}] R0 \
+  2 $east_quad MY \
+  3 [expr {$east_quad + $bank_width + $channel}] R0]
+foreach {column x orient} $columns {
+  foreach parity {0 1} y [list $bank_bottom $bank_top] {
+    set inst [dict get $bank_by_index [expr {$column + 4 * $parity}]]
+    place_macro -macro_name [$inst getName] -orientation $orient \
+      -location [list [expr {$margin + $x}] [expr {$margin + $y}]]
+  }
+}
+
+# The delay memory faces the filter with its pins west, leaving room for
+# hold buffers between it and the east bank quad.
+set delay_inst [lindex $delay_rams 0]
+place_macro -macro_name [$delay_inst getName] -orientation R0 \
+  -location [list [expr {$margin + $east_band + 8.0}] [expr {$margin + ($core_height - $delay_height) / 2}]]
+
+foreach inst [concat $banks $delay_rams] {
+  $inst setPlacementStatus FIRM
+}
+
+# Taps
+# Rows stop 1.08 um short of every macro, and taps stand 25 um apart, inside
+# the 30 um rule also on the short rows beside the banks.
+set halo 1.08
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Pins
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set mid [expr {$die_height / 2}]
+set corridor_west [expr {$margin + $corridor_start}]
+set corridor_east [expr {$margin + $west_quad}]
+set cluster_west [expr {$margin + $west_quad}]
+set cluster_east [expr {$margin + $east_band}]
+
+set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$mid - 8}] [expr {$mid + 8}]] \
+  -pin_names [ports_matching {pix_in_*}]
+set_io_pin_constraint -region [format "left:%.3f-%.3f" $margin [expr {$mid - 10}]] \
+  -pin_names [ports_matching {apb_* pclk presetn}]
+set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$mid + 10}] [expr {$die_height - $margin}]] \
+  -pin_names [ports_matching {scan_* clk rst_n}]
+set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$mid - 10}] [expr {$mid + 10}]] \
+  -pin_names [ports_matching {pix_out_*}]
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $corridor_west $corridor_east] \
+  -pin_names [ports_matching {isp_in_*}]
+set_io_pin_constraint -region [format "top:%.3f-%.3f" $corridor_west $corridor_east] \
+  -pin_names [ports_matching {isp_out_*}]
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $cluster_west $cluster_east] \
+  -pin_names [ports_matching {fill_*}]
+
+place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+
+write_db $flow_dir/1_floorplan.odb

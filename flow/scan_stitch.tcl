@@ -1,0 +1,168 @@
+# Scan chains stitched by location
+source flow/setup.tcl
+source flow/clock_domain.tcl
+
+read_db $flow_dir/3_1_global_place.odb
+apply_settings
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 16
+set clk_chains 15
+
+# Synchronizer first stages
+# Synthesis lists every cell of an sr_sync instance. A flop among them whose
+# data input does not come from another of them is a first stage. No chain may
+# end on one, since its output would then reach scan_out.
+set synchronizer_cells {}
+set list [open $::env(SYNTH_DIR)/synchronizer_cells.txt]
+foreach line [split [read $list] \n] {
+  set name [string trim $line]
+  if {$name eq ""} continue
+  regsub {^[^/]*/} $name {} name
+  dict set synchronizer_cells $name 1
+}
+close $list
+
+set first_stages {}
+foreach name [dict keys $synchronizer_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "stitch: synchronizer cell $name is not in the design"
+  }
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set from_synchronizer 0
+  set net [[$inst findITerm D] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $synchronizer_cells [[$iterm getInst] getName]]} {
+        set from_synchronizer 1
+      }
+    }
+  }
+  if {!$from_synchronizer} {
+    dict set first_stages $name 1
+  }
+}
+puts "stitch: [dict size $first_stages] synchronizer first stages"
+if {[dict size $first_stages] == 0} {
+  error "stitch: no synchronizer first stage found"
+}
+
+# Flops by domain, in serpentine order
+# Bands of 5.4 um (20 rows) are walked west to east and east to west in turn,
+# so consecutive flops of a chain are neighbours.
+set band [expr {5.4 * $dbu}]
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set domain [clock_domain $inst]
+  if {$domain ni {clk pclk}} {
+    error "stitch: [$inst getName] is clocked from '$domain'"
+  }
+  lassign [$inst getLocation] x y
+  set row [expr {int($y / $band)}]
+  set key [expr {$row % 2 ? -$x : $x}]
+  dict lappend flops $domain [list $row $key [$inst getName]]
+}
+
+# lsort is stable, so sorting by position within a band and then by band keeps both orders.
+proc order_flops {entries} {
+  set by_key [lsort -integer -index 1 $entries]
+  set names {}
+  foreach entry [lsort -integer -index 0 $by_key] {
+    lappend names [lindex $entry 2]
+  }
+  return $names
+}
+
+# Fifteen balanced chains on clk, one on pclk
+set chains {}
+set clk_flops [order_flops [dict get $flops clk]]
+set total [llength $clk_flops]
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set first [expr {$chain * $total / $clk_chains}]
+  set last [expr {($chain + 1) * $total / $clk_chains - 1}]
+  lappend chains [list clk [lrange $clk_flops $first $last]]
+}
+lappend chains [list pclk [order_flops [dict get $flops pclk]]]
+
+# A chain that would end on a synchronizer first stage ends instead on the
+# nearest earlier flop that is not one, moved to the end.
+set fixed {}
+foreach chain $chains {
+  lassign $chain domain names
+  set last [expr {[llength $names] - 1}]
+  for {set index $last} {$index >= 0 && [dict exists $first_stages [lindex $names $index]]} {incr index -1} {}
+  if {$index < 0} {
+    error "stitch: a $domain chain holds only synchronizer first stages"
+  }
+  if {$index != $last} {
+    set tail [lindex $names $index]
+    set names [lreplace $names $index $index]
+    lappend names $tail
+  }
+  lappend fixed [list $domain $names]
+}
+set chains $fixed
+
+# Stitch
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {block inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set report [open $flow_dir/scan_chains.txt w]
+puts $report "# chain clock scan_in scan_out length, then the flops from scan_in to scan_out; QN feeds the next SI"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lassign [lindex $chains $chain] domain names
+  set net [port_net $block "scan_in\[$chain\]"]
+  foreach name $names {
+    set inst [$block findInst $name]
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [output_net $block $inst]
+  }
+
+  # scan_out is tied low in the RTL: take the port off its tie net.
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set old [$bterm getNet]
+  $bterm disconnect
+  if {$old ne "NULL"} {
+    if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] <= 1} {
+      foreach iterm [$old getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $net
+
+  puts $report "chain $chain $domain scan_in\[$chain\] scan_out\[$chain\] [llength $names]"
+  foreach name $names {
+    puts $report "  $name"
+  }
+  puts "stitch: chain $chain on $domain, [llength $names] flops"
+}
+close $report
+
+write_db $flow_dir/3_2_scan_stitch.odb

@@ -1,0 +1,45 @@
+# Libraries, corners and parasitics of the layout stages
+set platform $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+file mkdir $flow_dir
+
+source $platform/liberty_suppressions.tcl
+
+# views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_32x46.lef
+
+# The SRAMs have a typical view only, so both corners read the same file.
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  # The SDC drives every input from an RVT buffer, which the flow itself never uses.
+  read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${process}_nldm_220122.lib.gz
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_32x46.lib
+}
+
+# Settings that need a linked design, applied by each stage after loading
+proc apply_settings {} {
+  global platform
+
+  # DFFHQx4 has no scan twin, and the fractional drive cells crowd the pins.
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}
+
+  # parasitics
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+  # Signals stay on M1 to M7. M8 and M9 carry power alone.
+  set_routing_layers -signal M2-M7 -clock M2-M7
+}

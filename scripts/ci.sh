@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Runs every CI step, keeps going after a failure, and ends with one count line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+config=signoff/spicebush_src.toml
+threads="${CI_THREADS:-8}"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# function: lock, design, bench and mutants on the RTL
+step function signoff run "$config" --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
+
+# flow through placement, with its own checks
+step flow make place NUM_CORES="$threads"
+step placed-checks make check-placed
+step early signoff run "$config" --early build/flow/3_place.odb -j "$threads" --out build/signoff/ci-early
+
+# own checks seen to fail on bad inputs
+step own-checks-fail make check-own-failures
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
