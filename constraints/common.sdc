@@ -59,9 +59,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
 set_port_delay input $apb_clock [expr {0.4 * $pclk_period}] [get_ports {scan_in[15]}]
 set_port_delay output $apb_clock [expr {0.4 * $pclk_period}] [get_ports {scan_out[15]}]
 
-# scan_en is timed from clk. Its paths to the pclk domain's scan flops and clock gates then fall
-# under the clk to pclk bound below, which is loose but keeps them constrained.
-set_port_delay input $core_clock [expr {0.4 * $clk_period}] [get_ports scan_en]
+# scan_en is timed from clk, with the budget that each mode file sets. Its paths to the pclk domain's
+# scan flops and clock gates then fall under the clk to pclk bound below.
+set_port_delay input $core_clock $scan_enable_budget [get_ports scan_en]
 
 # clk and pclk are asynchronous. Every crossing passes an sr_sync or is held stable by the APPLY
 # request and acknowledge, so each path is bounded to one period of the capturing clock and has no hold check.

@@ -3,6 +3,11 @@
 set clk_period 1111
 set pclk_period 10000
 
+# Sign-off times scan_en only in shift mode, at 5,000 ps with 40% of the period outside the block. Here
+# it is timed at the core period, so it gets no outside delay, to avoid repair building a fast tree
+# to 8,000 scan-enable pins for a signal that never switches at that rate.
+set scan_enable_budget 0
+
 # scan_en is left free. An ASAP7 clock gate whose test enable is held at 1 passes no edge in OpenSTA,
 # so holding scan_en would hide the gated registers' shift hold paths from repair.
 

@@ -2,6 +2,7 @@
 
 set clk_period 5000
 set pclk_period 5000
+set scan_enable_budget [expr {0.4 * $clk_period}]
 
 set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 if {![llength $scan_enables]} { error "shift.sdc: the netlist has no scan flops" }

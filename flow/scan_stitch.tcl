@@ -20,6 +20,8 @@ foreach line [split [read $list] \n] {
   set name [string trim $line]
   if {$name eq ""} continue
   regsub {^[^/]*/} $name {} name
+  # The database keeps bus brackets escaped in instance names.
+  set name [string map {[ {\[} ] {\]}} $name]
   dict set synchronizer_cells $name 1
 }
 close $list

@@ -96,7 +96,9 @@ if {[llength $unconstrained]} {
 }
 
 # A port with one clock must not reach registers of another clock. That would be a delay written on
-# the wrong clock, hidden behind the crossing bounds. A port with delays on two clocks (scan_en) is left out.
+# the wrong clock, hidden behind the crossing bounds. The scan enable is the exception: it is a static
+# test signal timed from clk, and its paths into the pclk domain stay under the crossing bound.
+set static_ports {scan_en}
 set crossed {}
 foreach launch [all_clocks] {
   foreach capture [all_clocks] {
@@ -113,6 +115,7 @@ foreach launch [all_clocks] {
   }
 }
 dict for {name where} $crossed {
+  if {$name in $static_ports} continue
   set port [get_ports $name]
   if {[get_property $port direction] eq "input"} {
     set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000000 -endpoint_path_count 8]
