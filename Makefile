@@ -3,7 +3,7 @@
 BUILD        ?= build
 NUM_CORES    ?= 8
 THREADS      ?= $(NUM_CORES)
-GATHER_DEPTH ?= 4
+GATHER_DEPTH ?= 5
 FLOW_SDC     ?= constraints/flow.sdc
 MODE_SDCS    ?= constraints/func.sdc constraints/shift.sdc
 RTL_FILES    ?= rtl/sr_pkg.sv $(filter-out rtl/sr_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -9,7 +9,7 @@
 module spicebush_src
   import sr_pkg::*;
 #(
-  parameter int GATHER_DEPTH = 4
+  parameter int GATHER_DEPTH = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
