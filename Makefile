@@ -132,12 +132,14 @@ test-check-placed: place
 	  echo "check_placed failed on $$bad as it must:"; grep "^FAIL" $(LOG_DIR)/check_placed_$$bad.log; \
 	done
 
-check-own-failures: test-check-placed
+check-own-failures: test-check-placed check-own-failures-signoff
 
 ci-flow: place check-placed test-check-placed
 
 ci:
 	scripts/ci.sh
+
+include mk/checks.mk
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(LOG_DIR)
