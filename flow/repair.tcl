@@ -10,6 +10,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Repair
 estimate_parasitics -placement
+
+# A fanout limit makes repair_design build scan_en and the other wide enables as trees. Left to
+# slew repair alone, scan_en became a chain of 30 buffers in series.
+set_max_fanout 24 [current_design]
 repair_design
 repair_timing -setup -setup_margin 0
 # Hold is repaired with 10 ps to spare at the fast corner. Most scan links

@@ -218,7 +218,7 @@ module spicebush_src
   logic                 request_offset_y;
   logic [7:0]           request_frac_x;
   logic [7:0]           request_frac_y;
-  logic [15:0]          request_depth;
+  logic signed [17:0]   request_reference;
   logic [8:0]           request_inside;
   logic                 request_switch;
 
@@ -245,7 +245,7 @@ module spicebush_src
     .out_offset_y   (request_offset_y),
     .out_frac_x     (request_frac_x),
     .out_frac_y     (request_frac_y),
-    .out_depth      (request_depth),
+    .out_reference  (request_reference),
     .out_inside     (request_inside),
     .out_switch     (request_switch)
   );
@@ -266,7 +266,7 @@ module spicebush_src
   logic                         admit_offset_y;
   logic [7:0]                   admit_frac_x;
   logic [7:0]                   admit_frac_y;
-  logic [15:0]                  admit_depth;
+  logic signed [17:0]           admit_reference;
   logic [8:0]                   admit_inside;
   logic                         admit_switch;
   logic                         release_valid;
@@ -289,7 +289,7 @@ module spicebush_src
     .in_offset_y       (request_offset_y),
     .in_frac_x         (request_frac_x),
     .in_frac_y         (request_frac_y),
-    .in_depth          (request_depth),
+    .in_reference      (request_reference),
     .in_inside         (request_inside),
     .in_switch         (request_switch),
     .fill_tdata        (fill_tdata),
@@ -310,7 +310,7 @@ module spicebush_src
     .admit_offset_y    (admit_offset_y),
     .admit_frac_x      (admit_frac_x),
     .admit_frac_y      (admit_frac_y),
-    .admit_depth       (admit_depth),
+    .admit_reference   (admit_reference),
     .admit_inside      (admit_inside),
     .admit_switch      (admit_switch),
     .release_valid     (release_valid),
@@ -407,7 +407,7 @@ module spicebush_src
   logic         flt_offset_y;
   logic [7:0]   flt_frac_x;
   logic [7:0]   flt_frac_y;
-  logic [15:0]  flt_depth;
+  logic signed [17:0] flt_reference;
   logic [8:0]   flt_inside;
   logic         flt_switch;
 
@@ -426,7 +426,7 @@ module spicebush_src
     .admit_offset_y (admit_offset_y),
     .admit_frac_x   (admit_frac_x),
     .admit_frac_y   (admit_frac_y),
-    .admit_depth    (admit_depth),
+    .admit_reference (admit_reference),
     .admit_inside   (admit_inside),
     .admit_switch   (admit_switch),
     .release_valid  (release_valid),
@@ -438,7 +438,7 @@ module spicebush_src
     .flt_offset_y   (flt_offset_y),
     .flt_frac_x     (flt_frac_x),
     .flt_frac_y     (flt_frac_y),
-    .flt_depth      (flt_depth),
+    .flt_reference  (flt_reference),
     .flt_inside     (flt_inside),
     .flt_switch     (flt_switch)
   );
@@ -459,10 +459,9 @@ module spicebush_src
     .flt_offset_y (flt_offset_y),
     .flt_frac_x   (flt_frac_x),
     .flt_frac_y   (flt_frac_y),
-    .flt_depth    (flt_depth),
+    .flt_reference (flt_reference),
     .flt_inside   (flt_inside),
     .flt_switch   (flt_switch),
-    .cfg_staged   (cfg_staged),
     .out_valid    (factor_valid),
     .out_factor   (factor),
     .out_switch   (factor_switch)

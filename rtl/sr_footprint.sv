@@ -17,7 +17,7 @@ module sr_footprint
   input  logic                  in_range_error,
   input  logic [15:0]           in_z,
   input  logic                  in_switch,
-  // Only the window origin is taken from the staged set here.
+  // The window origin and the bias are taken from the staged set here.
   /* verilator lint_off UNUSEDSIGNAL */
   input  sr_cfg_t               cfg_staged,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -34,7 +34,7 @@ module sr_footprint
   output logic                  out_offset_y,
   output logic [7:0]            out_frac_x,
   output logic [7:0]            out_frac_y,
-  output logic [15:0]           out_depth,
+  output logic signed [17:0]    out_reference,
   output logic [8:0]            out_inside,
   output logic                  out_switch
 );
@@ -44,12 +44,14 @@ module sr_footprint
   assign in_ready = ~out_valid | out_ready;
   assign accept   = in_valid & in_ready;
 
-  // Active window, switched by the switch pixel, which already uses the new origin
-  logic       window_clk;
-  logic [9:0] window_x;
-  logic [9:0] window_y;
-  logic [9:0] origin_x;
-  logic [9:0] origin_y;
+  // Active window and bias, switched by the switch pixel, which already uses the new set
+  logic               window_clk;
+  logic [9:0]         window_x;
+  logic [9:0]         window_y;
+  logic signed [15:0] active_bias;
+  logic [9:0]         origin_x;
+  logic [9:0]         origin_y;
+  logic signed [15:0] bias;
 
   sr_clock_gate u_window_gate (
     .clk       (clk),
@@ -60,16 +62,26 @@ module sr_footprint
 
   always_ff @(posedge window_clk) begin
     if (rst_core) begin
-      window_x <= '0;
-      window_y <= '0;
+      window_x    <= '0;
+      window_y    <= '0;
+      active_bias <= '0;
     end else begin
-      window_x <= cfg_staged.win_x;
-      window_y <= cfg_staged.win_y;
+      window_x    <= cfg_staged.win_x;
+      window_y    <= cfg_staged.win_y;
+      active_bias <= cfg_staged.bias;
     end
   end
 
   assign origin_x = in_switch ? cfg_staged.win_x : window_x;
   assign origin_y = in_switch ? cfg_staged.win_y : window_y;
+  assign bias     = in_switch ? cfg_staged.bias : active_bias;
+
+  // Biased reference depth
+  // The filter compares every texel with z + BIAS. Forming the sum here keeps the adder out of the
+  // filter's compare stage, which has the whole 48-texel fan-out to drive.
+  logic signed [17:0] biased_depth;
+
+  assign biased_depth = 18'($signed({1'b0, in_z})) + 18'(bias);
 
   // Base quad
   // The footprint starts two texels left of the sample texel, so the base quad is the sample's
@@ -179,7 +191,7 @@ module sr_footprint
     out_offset_y <= in_v[8];
     out_frac_x   <= in_u[7:0];
     out_frac_y   <= in_v[7:0];
-    out_depth    <= in_z;
+    out_reference <= biased_depth;
     out_inside   <= quad_inside;
     out_switch   <= in_switch;
   end

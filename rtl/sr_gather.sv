@@ -24,7 +24,7 @@ module sr_gather #(
   input  logic                              admit_offset_y,
   input  logic [7:0]                        admit_frac_x,
   input  logic [7:0]                        admit_frac_y,
-  input  logic [15:0]                       admit_depth,
+  input  logic signed [17:0]                admit_reference,
   input  logic [8:0]                        admit_inside,
   input  logic                              admit_switch,
 
@@ -40,7 +40,7 @@ module sr_gather #(
   output logic                              flt_offset_y,
   output logic [7:0]                        flt_frac_x,
   output logic [7:0]                        flt_frac_y,
-  output logic [15:0]                       flt_depth,
+  output logic signed [17:0]                flt_reference,
   output logic [8:0]                        flt_inside,
   output logic                              flt_switch
 );
@@ -54,7 +54,7 @@ module sr_gather #(
     logic        offset_y;
     logic [7:0]  frac_x;
     logic [7:0]  frac_y;
-    logic [15:0] depth;
+    logic signed [17:0] reference_depth;
     logic [8:0]  quad_inside;
     logic        switch_flag;
   } pixel_t;
@@ -70,7 +70,7 @@ module sr_gather #(
   assign admit_pixel.offset_y    = admit_offset_y;
   assign admit_pixel.frac_x      = admit_frac_x;
   assign admit_pixel.frac_y      = admit_frac_y;
-  assign admit_pixel.depth       = admit_depth;
+  assign admit_pixel.reference_depth = admit_reference;
   assign admit_pixel.quad_inside = admit_inside;
   assign admit_pixel.switch_flag = admit_switch;
 
@@ -184,7 +184,7 @@ module sr_gather #(
     flt_offset_y <= release_pixel.offset_y;
     flt_frac_x   <= release_pixel.frac_x;
     flt_frac_y   <= release_pixel.frac_y;
-    flt_depth    <= release_pixel.depth;
+    flt_reference <= release_pixel.reference_depth;
     flt_inside   <= release_pixel.quad_inside;
     flt_switch   <= release_pixel.switch_flag;
   end

@@ -1,8 +1,9 @@
 // Percentage-closer filter. The first stage compares every texel of the gathered quads with the
-// biased reference depth, which is cheaper than selecting the 25 texels first. The second stage
-// picks the 5x5 footprint out of the lit texels and forms the edge and corner terms, and the third
-// adds them up and scales the sum to an 8-bit factor. The pipeline never stalls, because the
-// scheduler only sends a pixel when it holds a credit for a factor queue entry.
+// biased reference depth that the footprint stage formed, which is cheaper than selecting the 25
+// texels first. The second stage picks the 5x5 footprint out of the lit texels and forms the edge
+// and corner terms, and the third adds them up and scales the sum to an 8-bit factor. The pipeline
+// never stalls, because the scheduler only sends a pixel when it holds a credit for a factor queue
+// entry.
 
 module sr_pcf_filter
   import sr_pkg::*;
@@ -19,12 +20,9 @@ module sr_pcf_filter
   input  logic         flt_offset_y,
   input  logic [7:0]   flt_frac_x,
   input  logic [7:0]   flt_frac_y,
-  input  logic [15:0]  flt_depth,
+  input  logic signed [17:0] flt_reference,
   input  logic [8:0]   flt_inside,
   input  logic         flt_switch,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  sr_cfg_t      cfg_staged,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // toward the compositor
   output logic         out_valid,
@@ -32,54 +30,26 @@ module sr_pcf_filter
   output logic         out_switch
 );
 
-  // Bias copies
-  // The staged set sits at the far end of the block, so we take the bias through a local copy
-  // that follows it every cycle. The staged set is written many cycles before a switch pixel
-  // can reach this unit and holds until the compositor has switched.
-  logic               bias_clk;
-  logic signed [15:0] staged_bias;
-  logic signed [15:0] active_bias;
-
-  always_ff @(posedge clk) begin
-    staged_bias <= cfg_staged.bias;
-  end
-
-  sr_clock_gate u_bias_gate (
-    .clk       (clk),
-    .enable    ((flt_valid & flt_switch) | rst_core),
-    .scan_en   (scan_en),
-    .gated_clk (bias_clk)
-  );
-
-  always_ff @(posedge bias_clk) begin
-    active_bias <= rst_core ? '0 : staged_bias;
-  end
-
   // Depth compare on all 48 gathered texels
-  // Both biased references are formed and the switch flag picks one, which keeps the select out
-  // of the carry chain. A negative reference lights every texel and one above 65535 none.
-  logic signed [17:0] staged_reference;
-  logic signed [17:0] active_reference;
-  logic signed [17:0] reference;
-  logic [47:0]        texel_lit;
-
-  assign staged_reference = 18'($signed({1'b0, flt_depth})) + 18'(staged_bias);
-  assign active_reference = 18'($signed({1'b0, flt_depth})) + 18'(active_bias);
-  assign reference        = flt_switch ? staged_reference : active_reference;
+  // A negative reference lights every texel and one above 65535 none.
+  logic [47:0] texel_lit;
 
   always_comb begin
     for (int texel = 0; texel < 48; texel++) begin
       logic [15:0] depth;
 
       depth            = flt_quads[16 * texel +: 16];
-      texel_lit[texel] = reference[17] | (~reference[16] & (reference[15:0] <= depth));
+      texel_lit[texel] = flt_reference[17] | (~flt_reference[16] & (flt_reference[15:0] <= depth));
     end
   end
 
   // Window mask per gathered quad
-  // Column c holds quad (c - column0) mod 4 of its row, and none when that is 3. The mask is
-  // formed beside the compares, so it adds only one gate behind them.
+  // Column c holds quad (c - column0) mod 4 of its row. Quad 3 does not exist, and its column is
+  // never selected, so it reads as not inside.
+  logic [11:0] row_inside;
   logic [47:0] masked_lit;
+
+  assign row_inside = {1'b0, flt_inside[8:6], 1'b0, flt_inside[5:3], 1'b0, flt_inside[2:0]};
 
   always_comb begin
     for (int row = 0; row < 3; row++) begin
@@ -90,7 +60,7 @@ module sr_pcf_filter
 
         first_texel = 6'(16 * row + 4 * column);
         quad        = 2'(column) - flt_column0;
-        read        = (quad != 2'd3) & flt_inside[3 * row + 32'(quad)];
+        read        = row_inside[4 * row + 32'(quad)];
         masked_lit[first_texel +: 4] = texel_lit[first_texel +: 4] | {4{~read}};
       end
     end

@@ -26,7 +26,7 @@ module sr_tap_sched
   input  logic                              in_offset_y,
   input  logic [7:0]                        in_frac_x,
   input  logic [7:0]                        in_frac_y,
-  input  logic [15:0]                       in_depth,
+  input  logic signed [17:0]                in_reference,
   input  logic [8:0]                        in_inside,
   input  logic                              in_switch,
 
@@ -55,7 +55,7 @@ module sr_tap_sched
   output logic                              admit_offset_y,
   output logic [7:0]                        admit_frac_x,
   output logic [7:0]                        admit_frac_y,
-  output logic [15:0]                       admit_depth,
+  output logic signed [17:0]                admit_reference,
   output logic [8:0]                        admit_inside,
   output logic                              admit_switch,
 
@@ -105,7 +105,7 @@ module sr_tap_sched
     admit_offset_y <= in_offset_y;
     admit_frac_x   <= in_frac_x;
     admit_frac_y   <= in_frac_y;
-    admit_depth    <= in_depth;
+    admit_reference <= in_reference;
     admit_inside   <= in_inside;
     admit_switch   <= in_switch;
   end

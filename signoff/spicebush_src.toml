@@ -30,6 +30,47 @@ reason = "scan flops are swapped in and the 16 chains stitched after global plac
 [timing]
 max_delay_ns = 10.0
 
+# port budgets that the specification's limits leave to the implementation
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# in shift mode the functional ports keep their functional budgets
+[[timing.port]]
+name = "pix_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "pix_out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = "isp_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "isp_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "reset"
