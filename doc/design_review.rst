@@ -149,8 +149,9 @@ The table gives the covering test or run of each row, not its result.
 The first review also recomputed the outline from the area estimate, the pin
 counts per edge against the layer pitches, the ISP corridor's tracks and its
 stage-to-stage path, the port budget arithmetic, the SRAM figures and the
-scan chain lengths, and found that they close. The worst fill case at depth
-4 is 88.9% against the 85% goal, a margin of about four points.
+scan chain lengths, and found that they close. It put the worst fill case
+at 8/9 (88.9%). Counted per bank the bound is 7/8 (87.5%), which the
+``fill_double_banks`` run confirms at 87.3%, still above the 85% goal.
 
 
 Limits

@@ -10,7 +10,7 @@ the scan ports. This document gives everything that can be seen at those
 ports, so that the block can be verified from it. How the results are
 computed is given in the specification, section *Number formats*.
 
-The top-level parameter ``GATHER_DEPTH`` (2 to 6, default 4) changes how well
+The top-level parameter ``GATHER_DEPTH`` (2 to 6, default 5) changes how well
 fills are hidden, but no port, register or ordering rule depends on it.
 
 

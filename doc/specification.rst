@@ -187,8 +187,10 @@ The filter takes the 12 stored quads, selects the three columns of the
 footprint and from them the 25 texels, and compares each texel with the
 reference depth plus the signed bias. The results are weighted with bilinear
 edge weights and summed, and the sum is scaled to an 8-bit factor. The
-filter is a fixed-latency pipeline. It loads its own copy of BIAS when the
-pixel that carries the switch flag enters it.
+filter is a fixed-latency pipeline of three stages. The sum of reference
+depth and bias is formed earlier, in the footprint stage, and travels with
+the pixel as an 18-bit signed value. At the first placement the adder in
+front of the 48 comparators left the compare stage 16 ps short.
 
 Delay memory
 ~~~~~~~~~~~~
@@ -407,13 +409,15 @@ register and the data through another one, a slot lived five cycles, and
 depth 2 reached only 80%.
 
 A fill beat takes one cycle on each of two banks. In the worst case both are
-banks that every pixel in flight reads twice. In eight cycles those banks
-then have nine cycles of work (four pixels with two reads each, plus the
-fill), so the rate falls to 8/9 of full rate, 88.9%, provided the window is
-deep enough to keep the banks busy while the fill waits. The fill can wait at
-most four cycles before it goes ahead of the oldest slot. At ``GATHER_DEPTH``
-4 the window is deep enough, which leaves about four points of margin
-against the 85% goal. This bound is derived, not measured.
+banks that every pixel in flight reads twice. Each of those banks then has
+seven free cycles in every eight, enough for 3.5 pixels, so the rate falls to
+7/8 of full rate (87.5%) at any depth, two and a half points above the 85%
+goal. An earlier estimate of 8/9 counted the fill's cycle once for both
+banks. The fill can wait at most four cycles before it goes ahead of the
+oldest slot, and in practice waits at most three, because the oldest slot
+leaves each bank free at least every third cycle. The testbench's
+``fill_double_banks`` run puts every fill write on such banks and measured
+87.3% at depths 2 and 5 (the difference is the measuring window).
 
 Throughput is measured by the testbench over exactly 4,000 cycles, starting
 at an output pixel once the pipeline has filled, as a percentage of 2,000
@@ -429,11 +433,12 @@ sustained  none                            99.9%   ``nofill_throughput_pct``
 Gather depth
 ~~~~~~~~~~~~
 
-``GATHER_DEPTH`` (2 to 6) is a parameter of the top. It is planned at 4. The
-trial synthesis reports the cell count and area by module, a ``sustained``
-run at depth 2 is recorded with it, and the depth is then set from those
-figures. A deeper window hides more of the fill cost and adds about 350 um2 a
-slot. A larger depth widens the outline, and the centre of the floorplan
+``GATHER_DEPTH`` (2 to 6) is a parameter of the top. The trial synthesis
+counted 37,159, 39,689, 46,358, 49,976 and 55,021 cells at depths 2 to 6, so
+the depth is set to 5, nearest the planned 50,000 cells. Both throughput
+goals hold at depths 2 and 5. A slot costs about 3,600 cells and 440 um2,
+more than the planned 1,600 cells, because each stored bit has its own row
+select. A larger depth widens the outline, and the centre of the floorplan
 takes the extra width.
 
 
@@ -476,8 +481,7 @@ fields and loads it from the staged set when the flagged pixel passes
 (review R2):
 
 * the coordinate unit, the u, v and z terms,
-* the footprint stage, the window origin,
-* the filter, BIAS,
+* the footprint stage, the window origin and BIAS,
 * the compositor, AMBIENT.
 
 The flagged pixel itself uses the new set everywhere, and no frame mixes two
@@ -692,7 +696,7 @@ derives every position from the LEF sizes rather than from these figures.
 A footprint always spans both quads, so the gather window belongs in the
 centre, while a fill beat always lands in one quad. The ISP corridor lies
 outside the bank cluster so that its wires do not take the crossbar's tracks.
-The centre holds about four slots, and at a larger ``GATHER_DEPTH`` it takes
+The centre holds the five slots, and at a larger ``GATHER_DEPTH`` it takes
 the extra width.
 
 ==========  ==================================================================

@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS for setup and FF for hold, in ps. Area is
+standard-cell area in um2, the SRAMs (5,686 um2) not counted. Records of each run are in the files
+named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - S1 to S5
+     - 0faaef0
+     - synthesis, depths 2 to 6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10,500 to 12,800 with SRAMs
+     - 01_trial_synthesis.rst
+   * - P1
+     - before 0faaef0
+     - placement, depth 4
+     - -103.2
+     - -118,457
+     - +9.5
+     - not run
+     - not run
+     - 
+     - 02_first_placement.rst
+   * - P2
+     - 85aa423
+     - placement, depth 5
+     - -16.0
+     - -29.4
+     - +10.1
+     - not run
+     - not run
+     - 
+     - 02_first_placement.rst
+   * - P3
+     - 6729c3a
+     - placement, depth 5
+     - +6.9
+     - 0
+     - +10.1
+     - not run
+     - not run
+     - 7,681
+     - 02_first_placement.rst
