@@ -24,16 +24,17 @@ step() {
   fi
 }
 
-# function: lock, design, bench and mutants on the RTL
-step function signoff run "$config" --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
+# function: lock, design, bench, coverage and mutants on the RTL
+step function signoff run "$config" --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
 
 # flow through placement, with its own checks
-step flow make place NUM_CORES="$threads"
-step placed-checks make check-placed
+step flow make place THREADS="$threads"
+step placed-checks make check-placed THREADS="$threads"
 step early signoff run "$config" --early build/flow/3_place.odb -j "$threads" --out build/signoff/ci-early
 
-# own checks seen to fail on bad inputs
-step own-checks-fail make check-own-failures
+# own sign-off scripts on the placed database, and each seen to fail on a bad input
+step own-checks make own-checks THREADS="$threads"
+step own-checks-fail make check-own-failures THREADS="$threads"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -40,7 +40,7 @@ size with GATHER_DEPTH 5, the self-checking testbench (all twelve runs pass in `
 lock,design,bench`), coverage and mutants in signoff, the constraints by mode, and the flow through
 placement with scan stitching and repair at both corners.
 
-Open: clock tree, routing, GDS and the whole sign-off run, listed in [signoff/pending](signoff/pending).
+Open: clock tree, routing, GDS and the whole sign-off run, to be listed in signoff/pending once the whole run has been made.
 The design is **not signed off**.
 
 ## Building and testing
