@@ -54,7 +54,7 @@ check_constraints = env CHECK_DB=$(1) CHECK_SDC=$(2) \
 
 .PHONY: all synth floorplan scan pdn global-place scan-stitch repair place \
   check-floorplan-constraints check-placed-constraints check-placed test-check-placed \
-  check-own-failures ci-flow ci clean-flow
+  check-own-failures test-check-constraints ci-flow ci clean-flow
 
 all: place check-placed
 
@@ -132,7 +132,19 @@ test-check-placed: place
 	  echo "check_placed failed on $$bad as it must:"; grep "^FAIL" $(LOG_DIR)/check_placed_$$bad.log; \
 	done
 
-check-own-failures: test-check-placed check-own-failures-signoff
+# The constraint check must fail on each bad SDC.
+test-check-constraints: place
+	@for bad in tests/cases/constraints/*.sdc; do \
+	  name=$$(basename $$bad .sdc); \
+	  if $(call check_constraints,$(FLOW_DIR)/3_place.odb,$$bad) > $(LOG_DIR)/bad_sdc_$$name.log 2>&1; then \
+	    echo "check_constraints passed the bad SDC $$name"; exit 1; \
+	  fi; \
+	  grep -q "^check_constraints: FAIL" $(LOG_DIR)/bad_sdc_$$name.log || \
+	    { echo "check_constraints stopped on $$name for another reason"; tail -n 5 $(LOG_DIR)/bad_sdc_$$name.log; exit 1; }; \
+	  echo "check_constraints failed on $$name as it must"; \
+	done
+
+check-own-failures: test-check-placed test-check-constraints check-own-failures-signoff
 
 ci-flow: place check-placed test-check-placed
 
@@ -143,3 +155,46 @@ include mk/checks.mk
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(LOG_DIR)
+
+# clock tree, routing, ECO and final views
+VIEWS_DIR := $(BUILD)/views
+
+.PHONY: cts route eco final views signoff
+
+cts: place
+	@$(STAGE) $(FLOW_DIR)/4_cts.odb $(LOG_DIR)/4_cts.log $(FLOW_DIR)/3_place.odb $(OR_COMMON) flow/cts.tcl -- \
+	  $(OR_RUN) flow/cts.tcl
+
+route: cts
+	@$(STAGE) $(FLOW_DIR)/5_route.odb $(LOG_DIR)/5_route.log $(FLOW_DIR)/4_cts.odb $(OR_COMMON) flow/route.tcl -- \
+	  $(OR_RUN) flow/route.tcl
+
+eco: route
+	@$(STAGE) $(FLOW_DIR)/5_eco.odb $(LOG_DIR)/5_eco.log $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef \
+	  $(FLOW_DIR)/5_route_drc.rpt $(OR_COMMON) flow/eco.tcl -- \
+	  $(OR_RUN) flow/eco.tcl
+
+final: eco
+	@$(STAGE) $(FLOW_DIR)/6_final.gds $(LOG_DIR)/6_final.log $(FLOW_DIR)/5_eco.odb $(OR_COMMON) flow/final.tcl -- \
+	  $(OR_RUN) flow/final.tcl
+
+# Hand-off views. Each Liberty model is written in a session of its own from
+# the functional SDC without its set_driving_cell.
+views: final
+	@mkdir -p $(VIEWS_DIR)/constraints $(VIEWS_DIR)/model
+	@cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEWS_DIR)/constraints/
+	@cp constraints/func.sdc $(VIEWS_DIR)/model/func.sdc
+	@sed '/^set_driving_cell/d' constraints/common.sdc > $(VIEWS_DIR)/model/common.sdc
+	@for corner in ss ff; do \
+	  $(STAGE) $(VIEWS_DIR)/spicebush_src_$$corner.lib $(LOG_DIR)/6_model_$$corner.log $(FLOW_DIR)/6_final.odb \
+	    $(VIEWS_DIR)/model/func.sdc $(VIEWS_DIR)/model/common.sdc flow/final.tcl -- \
+	    env $(OR_ENV) MODEL_CORNER=$$corner MODEL_SDC=$(VIEWS_DIR)/model/func.sdc \
+	    MODEL_FILE=$(VIEWS_DIR)/spicebush_src_$$corner.lib \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/final.tcl || exit 1; \
+	done
+	@cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/spicebush_src.gds
+	@cp $(FLOW_DIR)/6_final.lef $(VIEWS_DIR)/spicebush_src.lef
+	@cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/spicebush_src.v
+
+signoff: final
+	signoff run signoff/spicebush_src.toml
