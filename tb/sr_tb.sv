@@ -39,6 +39,7 @@ module sr_tb;
     longint    columns;
     longint    cycle;
     longint    frame;
+    bit        cluster;
   } expected_pixel_t;
 
   typedef struct {
@@ -165,6 +166,18 @@ module sr_tb;
   int double_pair = 0;
   int avoid_address [$];
   longint fills_in = 0;
+
+  // Clustered depths put texels and reference depths within a few LSBs of one centre, where
+  // every bit of a stored texel decides compares.
+  localparam int CLUSTER_TEXEL_SPREAD = 5;
+  localparam int CLUSTER_COMPARE_SPREAD = 12;
+  localparam int CLUSTER_BINS = 32;
+  localparam int CLUSTER_BIN_MINIMUM = 4;
+  bit depth_cluster = 1'b0;
+  bit cluster_used = 1'b0;
+  int cluster_centre = 30000;
+  int cluster_bins [CLUSTER_BINS];
+  longint cluster_pixels = 0;
 
   // output sink
   int out_mode = 0;
@@ -322,7 +335,43 @@ module sr_tb;
       cfg.start[AXIS_Z] = random_between(-(1 << 16), 1 << 16);
       cfg.dx[AXIS_Z] = random_between(-(1 << 9), 1 << 9);
       cfg.dy[AXIS_Z] = random_between(-(1 << 11), 1 << 11);
+      if (depth_cluster) begin
+        cluster_terms(cfg);
+      end
       return cfg;
+    endfunction
+
+    // Small z terms keep every reference depth within a few LSBs of the centre less BIAS.
+    function automatic void cluster_terms(ref model_cfg_t cfg);
+      cfg.start[AXIS_Z] = random_between(-24, 24);
+      cfg.dx[AXIS_Z] = random_between(-1, 1);
+      cfg.dy[AXIS_Z] = random_between(-3, 3);
+      cfg.offset[AXIS_Z] = cluster_centre - cfg.bias + random_between(-3, 3);
+    endfunction
+
+    function automatic void start_cluster();
+      depth_cluster = 1'b1;
+      cluster_used = 1'b1;
+      cluster_centre = random_between(2048, 63487);
+      fill_low = cluster_centre - CLUSTER_TEXEL_SPREAD;
+      fill_high = cluster_centre + CLUSTER_TEXEL_SPREAD;
+      foreach (cluster_bins[bin]) begin
+        cluster_bins[bin] = 0;
+      end
+    endfunction
+
+    // Each bin is a footprint placement (qx0 mod 4, qy0 mod 2, ox, oy), which decides the
+    // gather column, row and texel that every quad of the footprint passes through.
+    function automatic void check_cluster(string name);
+      int count;
+      $display("%s: %0d pixels checked against clustered depths, centre %0d", name, cluster_pixels, cluster_centre);
+      foreach (cluster_bins[bin]) begin
+        count = cluster_bins[bin];
+        if (count < CLUSTER_BIN_MINIMUM) begin
+          fail($sformatf("%s: %0d clustered pixels with qx0 mod 4 = %0d, qy0 mod 2 = %0d, ox = %0d, oy = %0d",
+                         name, count, bin % 4, (bin / 4) % 2, (bin / 8) % 2, bin / 16));
+        end
+      end
     endfunction
 
     // Stimulus builders
@@ -397,6 +446,7 @@ module sr_tb;
       record.columns = step_columns;
       record.cycle = cycle;
       record.frame = frame_count;
+      record.cluster = depth_cluster;
       expected.push_back(record);
       next_seq++;
       pixels_in++;
@@ -409,6 +459,18 @@ module sr_tb;
         end
       end
       return 0;
+    endfunction
+
+    function automatic void count_cluster(model_cfg_t cfg, expected_pixel_t pixel);
+      footprint_t fp;
+      int compare;
+      fp = pixel_footprint(cfg, pixel.rows, pixel.columns, pixel.depth);
+      compare = fp.z + cfg.bias;
+      if (fp.read_mask == 9'h1ff && compare >= cluster_centre - CLUSTER_COMPARE_SPREAD &&
+          compare <= cluster_centre + CLUSTER_COMPARE_SPREAD) begin
+        cluster_bins[(fp.qx0 & 3) + 4 * (fp.qy0 & 1) + 8 * fp.ox + 16 * fp.oy]++;
+        cluster_pixels++;
+      end
     endfunction
 
     function automatic void check_output(bit [31:0] data, bit user, bit last);
@@ -454,6 +516,9 @@ module sr_tb;
         kept = alive;
       end
       frame_alive[pixel.frame] = kept;
+      if (pixel.cluster) begin
+        count_cluster(tracker.sets[kept[0]], pixel);
+      end
       tracker.output_seen(pixel.seq);
       pixels_out++;
       last_output_cycle = cycle;
@@ -742,6 +807,9 @@ module sr_tb;
       drain(20000);
       apb_background = 1'b0;
       repeat (4) @(posedge pclk);
+      if (cluster_used) begin
+        check_cluster(test_name);
+      end
       if (pixels_out < minimum_pixels) begin
         fail($sformatf("only %0d pixels checked, at least %0d needed", pixels_out, minimum_pixels));
       end
@@ -1134,7 +1202,23 @@ module sr_tb;
       outside_low = cfg.offset[AXIS_U] - (2 * cfg.win_x - 8) * 256;
       outside_high = cfg.offset[AXIS_U] - 2 * 256;
       fill_continuous = 1'b1;
-      for (int frame = 0; frame < 8; frame++) begin
+      for (int frame = 0; frame < 14; frame++) begin
+
+        // The last frames compare against clustered depths. A v slope that changes along the
+        // frame keeps the footprint's x and y placements from locking together through the depth.
+        if (frame == 8) begin
+          fill_continuous = 1'b0;
+          drain(5000);
+          start_cluster();
+          cfg.start[AXIS_Z] = random_between(-64, 64);
+          cfg.offset[AXIS_Z] = cluster_centre - cfg.bias;
+          cfg.dx[AXIS_V] = random_between(500, 1500);
+          cfg.dy[AXIS_V] = random_between(9000, 13000);
+          apply_config(cfg, 1'b0);
+          fill_all();
+          fill_continuous = 1'b1;
+        end
+
         out_mode = frame % 2;
         out_ready_pct = 70;
         for (int index = 0; index < 256; index++) begin
@@ -1149,7 +1233,7 @@ module sr_tb;
         end
       end
       fill_continuous = 1'b0;
-      finish_run(1800);
+      finish_run(3200);
     endtask
 
     task automatic run_fill_double_banks();
@@ -1412,7 +1496,17 @@ module sr_tb;
       fill_all();
       apb_background = 1'b1;
       apb_background_writes = 1'b1;
-      for (int round = 0; round < 8; round++) begin
+      for (int round = 0; round < 16; round++) begin
+        // The last rounds compare against clustered depths and apply a new set after each
+        // reset, so that few pixels run with the all-zero set.
+        if (round == 8) begin
+          start_cluster();
+          apply_config(random_cfg(), 1'b0);
+          fill_period = 0;
+          fill_all();
+        end else if (round > 8) begin
+          apply_config(random_cfg(), 1'($urandom));
+        end
         random_traffic(random_between(500, 1500));
         case (random_between(0, 3))
           0: core_reset_pulse(random_between(CORE_RESET_CYCLES, 60));
@@ -1707,7 +1801,7 @@ module sr_tb;
         env.run_apb_regs();
       end
       "random": begin
-        cycle_limit = 40000;
+        cycle_limit = 60000;
         env.run_random();
       end
       default: env.fatal($sformatf("unknown run %s", test_name));
