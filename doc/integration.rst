@@ -107,11 +107,23 @@ a chain of odd length delivers the inverse of what was shifted in.
 Power
 -----
 
-The block's VDD and VSS pins are on M9. Inside the block signals use M1 to
-M7, and M8 and M9 carry the power grid alone, so no SoC signal may cross the
-block. The block's static IR drop is held to 3% per rail from its M9 pins,
-with 2.0 mW assumed for each ``fakeram_256x64`` and 0.6 mW for the
-``fakeram_32x46``. The drops of the SoC grid and of the block add up, so the
+The block's VDD and VSS pins are vertical M9 straps, 1.6 um wide on a
+21.6 um pitch per rail. Inside the block signals use M1 to M7, and M8 and M9
+carry the power grid alone, so no SoC signal may cross the block. The
+block's static IR drop is held to 3% per rail with 2.0 mW assumed for each
+``fakeram_256x64`` and 0.6 mW for the ``fakeram_32x46``. It is computed with
+the SoC grid feeding each rail at eight points only, not along the whole
+straps:
+
+======  ==============================  ===========
+Rail    x of the strap (um)             y (um)
+======  ==============================  ===========
+VDD     28.16, 71.36, 114.56, 157.76    32 and 96
+VSS     47.36, 90.56, 133.76, 176.96    32 and 96
+======  ==============================  ===========
+
+An SoC grid that connects at fewer points, or farther apart, must be
+checked again. The drops of the SoC grid and of the block add up, so the
 SoC's own IR-drop limit must be shared out between the levels, and the grid
 that feeds the M9 pins must be budgeted for what is left after the block's
 share.

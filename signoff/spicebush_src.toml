@@ -7,6 +7,15 @@ synth = "build/synth/spicebush_src.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
+# power from the workload run; the SoC grid feeds each rail at eight points on the M9 straps,
+# about 43 um apart in x and 64 um in y, as the integration notes give
+[power]
+workload = "test=workload"
+sources.VDD = [["M9", 28.16, 32.0], ["M9", 71.36, 32.0], ["M9", 114.56, 32.0], ["M9", 157.76, 32.0],
+               ["M9", 28.16, 96.0], ["M9", 71.36, 96.0], ["M9", 114.56, 96.0], ["M9", 157.76, 96.0]]
+sources.VSS = [["M9", 47.36, 32.0], ["M9", 90.56, 32.0], ["M9", 133.76, 32.0], ["M9", 176.96, 32.0],
+               ["M9", 47.36, 96.0], ["M9", 90.56, 96.0], ["M9", 133.76, 96.0], ["M9", 176.96, 96.0]]
+
 [[macro]]
 name = "fakeram_256x64"
 
