@@ -622,8 +622,12 @@ Test and clock gating
 
 Every flip-flop is a scan flop. There are 16 chains, 15 on ``clk`` and one on
 ``pclk``, each within one clock domain, so no lockup latches are needed. The
-chains are stitched by location after global placement, and no chain ends on
-a synchronizer's first stage.
+chains are stitched after global placement, and no chain ends on a
+synchronizer's first stage. Flops behind one clock gate are kept together in
+a chain, and both the groups and the flops within a group follow a serpentine
+path over the core, so that a scan link rarely joins a gated and a free
+register. Such a link crosses the skew between two branches of the tree and
+needs hold buffers.
 
 Clock gates sit on every register group of 16 bits or more with one load
 enable, such as the gather slots, the configuration sets and the filter

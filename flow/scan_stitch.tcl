@@ -51,9 +51,12 @@ if {[dict size $first_stages] == 0} {
   error "stitch: no synchronizer first stage found"
 }
 
-# Flops by domain, in serpentine order
+# Flops by domain, grouped by clock net, in serpentine order
 # Bands of 5.4 um (20 rows) are walked west to east and east to west in turn,
-# so consecutive flops of a chain are neighbours.
+# so consecutive flops of a chain are neighbours. Flops behind one clock gate
+# stay together, because a link between a gated and a free register crosses
+# the skew between their branches and needs hold buffers. The first tree had
+# 168 ps of such skew and took 10,714 hold buffers with location alone.
 set band [expr {5.4 * $dbu}]
 set flops {}
 foreach inst [$block getInsts] {
@@ -63,31 +66,57 @@ foreach inst [$block getInsts] {
     error "stitch: [$inst getName] is clocked from '$domain'"
   }
   lassign [$inst getLocation] x y
-  set row [expr {int($y / $band)}]
-  set key [expr {$row % 2 ? -$x : $x}]
-  dict lappend flops $domain [list $row $key [$inst getName]]
+  set group [[[$inst findITerm CLK] getNet] getName]
+  dict lappend flops $domain [list $group $x $y [$inst getName]]
 }
 
-# lsort is stable, so sorting by position within a band and then by band keeps both orders.
-proc order_flops {entries} {
-  set by_key [lsort -integer -index 1 $entries]
-  set names {}
-  foreach entry [lsort -integer -index 0 $by_key] {
-    lappend names [lindex $entry 2]
+proc serpentine_key {x y band} {
+  set row [expr {int($y / $band)}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
+# Groups are ordered by their centre, and the flops of a group by their own place.
+proc order_flops {entries band} {
+  set groups {}
+  foreach entry $entries {
+    dict lappend groups [lindex $entry 0] $entry
   }
-  return $names
+  set placed_groups {}
+  dict for {group members} $groups {
+    set x_sum 0.0
+    set y_sum 0.0
+    set keyed {}
+    foreach member $members {
+      lassign $member - x y name
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+      lappend keyed [list {*}[serpentine_key $x $y $band] $name]
+    }
+    set count [llength $members]
+    set centre [serpentine_key [expr {$x_sum / $count}] [expr {$y_sum / $count}] $band]
+    set names {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend names [lindex $entry 2]
+    }
+    lappend placed_groups [list {*}$centre $names]
+  }
+  set ordered {}
+  foreach group [lsort -real -index 0 [lsort -real -index 1 $placed_groups]] {
+    lappend ordered {*}[lindex $group 2]
+  }
+  return $ordered
 }
 
 # Fifteen balanced chains on clk, one on pclk
 set chains {}
-set clk_flops [order_flops [dict get $flops clk]]
+set clk_flops [order_flops [dict get $flops clk] $band]
 set total [llength $clk_flops]
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set first [expr {$chain * $total / $clk_chains}]
   set last [expr {($chain + 1) * $total / $clk_chains - 1}]
   lappend chains [list clk [lrange $clk_flops $first $last]]
 }
-lappend chains [list pclk [order_flops [dict get $flops pclk]]]
+lappend chains [list pclk [order_flops [dict get $flops pclk] $band]]
 
 # A chain that would end on a synchronizer first stage ends instead on the
 # nearest earlier flop that is not one, moved to the end.

@@ -1,0 +1,165 @@
+# Clock trees on clk and pclk, then timing repair against the built trees
+source flow/setup.tcl
+
+read_db $flow_dir/3_place.odb
+apply_settings
+read_sdc $::env(FLOW_SDC)
+
+set block [ord::get_db_block]
+
+# Clock wires are estimated as M5, the middle of the M4 to M7 that the tree
+# is routed on. The platform's default of 51 ohm/um is nearly three times
+# M5's resistance.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the registers. The pins are taken off the clock before the tree
+# is built and hung on the register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "cts: [$inst getName] has no clock"
+  }
+  lappend sram_clocks $iterm [$net getName]
+  $iterm disconnect
+}
+puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the clock"
+
+# Tree
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+
+# Register leaves of a clock net, found through the tree's buffers and not
+# through clock gates, as {driver net} pairs
+proc register_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isClocked]} {
+        if {![string match ICG* [$master getName]]} {
+          incr registers
+        }
+      } elseif {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+    if {$registers > 0} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend leaves [$iterm getInst] $net
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the
+# net above the nearest register leaf, so that it is clocked with the
+# registers. Hung on a register leaf itself, its 25 fF pin raised that
+# leaf's slew to 100 ps.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set halo [expr {round(1.08 * $dbu)}]
+set index 0
+foreach {iterm net_name} $sram_clocks {
+  set leaves [register_leaves [$block findNet $net_name]]
+  if {[llength $leaves] == 0} {
+    error "cts: $net_name has no register leaf for [[$iterm getInst] getName]"
+  }
+  set pin [$iterm getBBox]
+  set nearest ""
+  set nearest_distance 0
+  foreach {driver net} $leaves {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  set macro [[$iterm getInst] getBBox]
+  if {[$pin xCenter] < ([$macro xMin] + [$macro xMax]) / 2} {
+    set x [expr {[$macro xMin] - $halo - [$buffer_master getWidth]}]
+  } else {
+    set x [expr {[$macro xMax] + $halo}]
+  }
+  $buffer setLocation $x [$pin yCenter]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [[$iterm getInst] getName] clocked by clkbuf_sram_$index from [$parent getName]"
+  incr index
+}
+detailed_placement
+
+# Port delays now count from the mean register arrival of the built trees.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Repair
+estimate_parasitics -placement
+report_clock_skew
+repair_timing -setup -setup_margin 0
+# Hold is repaired with 10 ps to spare, which routing and the ECO stage
+# can spend without a new pass of buffers.
+repair_timing -hold -hold_margin 10
+
+# Legalization
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+foreach corner {slow fast} {
+  set setup [expr {1e12 * [sta::worst_slack_scene $corner max]}]
+  set setup_total [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]}]
+  set hold [expr {1e12 * [sta::worst_slack_scene $corner min]}]
+  set hold_total [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] min]}]
+  puts [format "cts: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+    $corner $setup $setup_total $hold $hold_total]
+}
+report_clock_skew
+report_clock_skew -hold
+report_checks -scenes slow -path_delay max -digits 1
+report_checks -scenes fast -path_delay min -digits 1
+
+# Worst clock slew at the register and SRAM clock pins. The slow corner sets it.
+set worst 0.0
+set worst_pin ""
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin $pin
+  }
+}
+puts [format "cts: worst clock slew %.1f ps at %s" $worst [get_full_name $worst_pin]]
+report_slews -scenes slow $worst_pin
+report_design_area
+
+write_db $flow_dir/4_cts.odb

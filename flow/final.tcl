@@ -1,0 +1,100 @@
+# Fill, final database, netlist, DEF, abstract and GDS, or one corner's timing model
+set platform $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+
+# Timing model
+# Each corner is written in a session that loads only that corner, because
+# with both loaded the fast model got the slow clock-to-output. The SDC
+# comes without set_driving_cell, which would add the port driver to every arc.
+if {[info exists ::env(MODEL_CORNER)]} {
+  set corner $::env(MODEL_CORNER)
+  set process [string toupper $corner]
+  source $platform/liberty_suppressions.tcl
+  foreach vt {LVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty $platform/lib/NLDM/fakeram_32x46.lib
+  read_db $flow_dir/6_final.odb
+
+  set ::clock_tree_built 1
+  read_sdc $::env(MODEL_SDC)
+  set_propagated_clock [all_clocks]
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $flow_dir/6_final_$corner.spef
+  read_spef $flow_dir/6_final_$corner.spef
+  report_worst_slack -max
+  report_worst_slack -min
+
+  write_timing_model -library_name spicebush_src_$corner -cell_name spicebush_src $::env(MODEL_FILE)
+  exit
+}
+
+source flow/setup.tcl
+
+read_db $flow_dir/5_eco.odb
+apply_settings
+
+# Fill
+# Plain fillers only, in both flavours. Decap cells placed after routing can
+# break the spacing to wires already on M1.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+report_design_area
+
+# Database, DEF, netlist and abstract
+write_db $flow_dir/6_final.odb
+write_def $flow_dir/6_final.def
+
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $flow_dir/6_final.v
+write_abstract_lef -bloat_occupied_layers $flow_dir/6_final.lef
+
+# GDS
+# KLayout looks for the .lyt's LEFs relative to the DEF, and without them the
+# GDS silently loses its vias. A run-time copy of the platform's .lyt lists
+# them by absolute path instead.
+set lefs [list \
+  $platform/lef/asap7_tech_1x_201209.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/fakeram_256x64.lef \
+  $platform/lef/fakeram_32x46.lef]
+set template [open $platform/KLayout/asap7.lyt]
+set technology [read $template]
+close $template
+set entries ""
+foreach lef $lefs {
+  append entries "<lef-files>[file normalize $lef]</lef-files>"
+}
+regsub {<lef-files>.*?</lef-files>} $technology $entries technology
+set copy [open $flow_dir/klayout.lyt w]
+puts -nonewline $copy $technology
+close $copy
+
+# The platform has no layout for the fakeram macros, so they stay empty
+# cells in the GDS.
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+exec klayout -zz \
+  -rd design_name=spicebush_src \
+  -rd in_def=$flow_dir/6_final.def \
+  -rd "in_files=$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds" \
+  -rd seal_file= \
+  -rd out_file=$flow_dir/6_final.gds \
+  -rd tech_file=$flow_dir/klayout.lyt \
+  -rd layer_map= \
+  -r [file normalize $platform/../../util/def2stream.py] >@ stdout 2>@ stderr

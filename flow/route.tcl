@@ -1,0 +1,79 @@
+# Global and detailed routing on M1 to M7
+source flow/setup.tcl
+
+read_db $flow_dir/4_cts.odb
+apply_settings
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Report slack, TNS and hold at both corners under one tag
+proc report_slack {tag} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "route: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $tag $corner \
+      [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $corner min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+}
+
+# Global route
+# M2 and M3 carry the pin access and took most of the first detailed-route
+# pass's markers at the platform's flat 0.25, while M4 to M7 stayed below a
+# quarter full. The larger adjustments move that traffic up.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.25
+# The tree was built for M5 wires, so it keeps off the resistive M2 and M3.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_slack global
+
+# Repair against the global routes
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_timing.rpt
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_slack repaired
+write_db $flow_dir/5_1_global_route.odb
+
+# Detailed route
+detailed_route -output_drc $flow_dir/5_route_drc.rpt -verbose 1
+
+# ASAP7 has no antenna rules, so this is expected to find nothing.
+set antennas [check_antennas -report_file $flow_dir/5_route_antennas.rpt]
+if {$antennas > 0} {
+  repair_antennas
+  detailed_route -output_drc $flow_dir/5_route_drc.rpt -verbose 1
+  check_antennas -report_file $flow_dir/5_route_antennas.rpt
+}
+report_design_area
+
+write_db $flow_dir/5_route.odb
+
+# Extraction for the reports and the ECO stage. It comes after write_db
+# because extract_parasitics drops the router's patches from the database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/5_route.spef
+read_spef -corner slow $flow_dir/5_route.spef
+read_spef -corner fast $flow_dir/5_route.spef
+report_slack routed
+report_checks -scenes slow -path_delay max -digits 1
+report_checks -scenes fast -path_delay min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
