@@ -58,3 +58,33 @@ named.
      - not run
      - 7,681
      - 02_first_placement.rst
+   * - P4
+     - 6cba837
+     - placement, chains grouped by clock net
+     - +5.9
+     - 0
+     - +10.1
+     - not run
+     - not run
+     - 7,686
+     - 04_first_clock_tree.rst
+   * - C1
+     - 6729c3a
+     - clock tree
+     - +10.7
+     - 0
+     - +6.8
+     - did not converge
+     - not run
+     - 8,860
+     - 04_first_clock_tree.rst
+   * - C2
+     - 6cba837
+     - clock tree
+     - +8.6
+     - 0
+     - +7.0
+     - see record
+     - not run
+     - 8,303
+     - 04_first_clock_tree.rst
