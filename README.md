@@ -10,23 +10,24 @@ bus crosses it from south to north through two register stages.
 
 ![Placed layout](doc/layout.png)
 
-The picture is the placed design of the trial netlist (6729c3a): the eight banks in two
-quads around the scheduler, the delay memory at the east edge, the power grid over everything.
+The picture, drawn by `scripts/layout_picture.py` from the placed DEF, is the trial netlist at commit
+6cba837: the eight banks in two quads around the scheduler and the delay memory at the east edge,
+with the standard-cell rows and the lower power grid around them.
 
 ## Targets and results
 
-Figures come from commit 6729c3a and the runs named in [runs/](runs/README.rst). The layout
+Figures come from commit 6cba837 and the runs named in [runs/](runs/README.rst). The layout
 is placed, not routed, so timing uses placement parasitics with ideal clocks.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), setup | 1,111 ps, slack >= 0 | +6.9 ps (TNS 0) | placement, `make place` |
+| core clock at SS (0.63 V, 100 C), setup | 1,111 ps, slack >= 0 | +5.9 ps (TNS 0) | placement, `make place` |
 | hold at FF | slack >= 0 | +10.1 ps | placement, `make place` |
 | scheduler loop group at SS, no exception | slack >= 0 | +210.1 ps | placement |
-| ISP stages group at SS, no exception | slack >= 0 | +265.0 ps | placement |
+| ISP stages group at SS, no exception | slack >= 0 | +216.9 ps | placement |
 | throughput without fills | >= 99.9% | 100.00% | `sustained`, signoff bench |
 | throughput with a fill beat every 8 cycles | >= 85% | 100.00% (worst case 87.3%) | `workload`, `fill_double_banks` |
-| cells | about 50,000 | 51,692 (synthesis 49,976) | placement |
+| cells | about 50,000 | 51,711 (synthesis 49,976) | placement |
 | SLVT share of cells | <= 32% | 16.9% | placement |
 | outline | 1.6:1 at 53% starting utilization | core 198.2 x 123.9 um (1.60:1), 54.4% after repair | floorplan |
 | signal layers | M1 to M7, M8 and M9 for power | as set | flow settings |
@@ -37,11 +38,21 @@ is placed, not routed, so timing uses placement parasitics with ideal clocks.
 
 Closed at this commit: the specification and interface documents, the review table, the RTL at full
 size with GATHER_DEPTH 5, the self-checking testbench (all twelve runs pass in `signoff run --only
-lock,design,bench`), coverage and mutants in signoff, the constraints by mode, and the flow through
-placement with scan stitching and repair at both corners.
+lock,design,bench`), coverage, and mutants (28 of 30 and 20 of 20 caught; the two survivors and why
+no port can show them are in [runs/03](runs/03_bench_coverage_mutants.rst)), the constraints by mode,
+and the flow through placement with scan stitching and repair at both corners. Placement meets
+setup at SS and hold at FF, and `signoff run --early` passes on the placed database.
 
-Open: clock tree, routing, GDS and the whole sign-off run, to be listed in signoff/pending once the whole run has been made.
-The design is **not signed off**.
+Open, in this order:
+
+- The clock tree's worst clock-pin slew is 157 ps at SS, over the kit's 60 ps at the typical
+  corner, on a gated leaf that spans the core; the skew between gated and free branches is 137 ps
+  ([runs/04](runs/04_first_clock_tree.rst)).
+- Routing has not converged yet, so there is no GDS, no extracted timing, no power, IR drop, DRC or
+  LVS figure, and no whole sign-off run. The design is **not signed off**, and no miss list
+  (signoff/pending) exists until that run has been made.
+- The outline (die 202.5 x 128.25 um, core 198.2 x 123.9 um) is derived from the cell area on every
+  run. It becomes fixed at RTL freeze, which waits for the whole run.
 
 ## Building and testing
 
