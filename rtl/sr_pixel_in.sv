@@ -54,8 +54,23 @@ module sr_pixel_in (
   end
 
   // Beat register
+  // The colour bits are placed by the delay memory at the east edge and the rest by the coordinate
+  // unit in the west band, so each half has a clock gate of its own. With one gate for both, a
+  // leaf of its tree spanned the core and its clock pins saw 157 ps of slew.
+  logic        colour_clk;
   logic        beat_clk;
   logic [29:0] beat_rgb;
+
+  sr_clock_gate u_colour_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (colour_clk)
+  );
+
+  always_ff @(posedge colour_clk) begin
+    beat_rgb <= pix_in_tdata[29:0];
+  end
 
   sr_clock_gate u_beat_gate (
     .clk       (clk),
@@ -65,7 +80,6 @@ module sr_pixel_in (
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_rgb     <= pix_in_tdata[29:0];
     coord_depth  <= pix_in_tdata[47:32];
     coord_user   <= pix_in_tuser;
     coord_last   <= pix_in_tlast;
