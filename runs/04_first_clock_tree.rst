@@ -27,7 +27,7 @@ then hold at both corners.
    * - utilization
      - 59%
 
-Setup and hold are met after the tree, but at a cost that routing cannot carry. The clk tree's
+Setup and hold are met after the tree, but at a high cost in hold buffers. The clk tree's
 skew of 168 ps comes from the clock-gated groups (gather slots, filter input register), whose
 branches the tree builder balances against the free registers only coarsely. Every scan link whose
 capturing flop is clocked late then needed hold buffers, because the chains are stitched by
@@ -39,10 +39,6 @@ its depth bits in the west band, and one leaf buffer at x = 50 um drives both::
      clkbuf_2_0__f_u_pixel_in.beat_clk/Y output (BUFx12_ASAP7_75t_L) (50, 91)
      u_pixel_in.beat_rgb[26]$_DFF_P_/CLK input (SDFHx1_ASAP7_75t_L) (180, 74)
      u_pixel_in.coord_depth[12]$_DFF_P_/CLK input (SDFHx1_ASAP7_75t_L) (19, 90)
-
-Global routing of that database with the flow's layer adjustments (M2 0.5, M3 0.4, M4 to M7 0.25)
-did not converge: it was still in its overflow iterations after more than 30 of 50, so the run
-was stopped before detailed routing. Nothing was routed, streamed or signed off from it.
 
 Two fixes follow from this. The first is in the stitcher: flops behind one clock net now stay
 together in a chain, the groups ordered by their centres along the same serpentine path, and the
@@ -71,8 +67,43 @@ the tree script and every setting unchanged):
      - 137 ps
      - 157 ps
 
-Chains are still 584 or 585 flops on clk and 397 on pclk, and the placed-design check and scan
-flush pass. The second fix, still open, is in the tree: the sinks of each gated net must be
-clustered by distance so that no leaf spans the core, which will also bring the slew under the
-kit's 60 ps at the typical corner. The skew between gated and free branches is unchanged, so the
-layer adjustments are to be judged again on the congestion map of C2's global route.
+A tree built with sink clustering limited to a 30 um diameter and 16 sinks, and with level
+balancing, left both figures as they were (156.9 ps and 137 ps), which pointed at the register
+grouping rather than the tree's settings. The second fix is therefore in the RTL. The pixel input's
+beat register had one clock gate for its colour
+bits, which the placer puts by the delay memory at the east edge, and for its depth and flags, which
+sit by the coordinate unit in the west band. Each half now has its own gate with the same enable
+(P5 and C3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - SS setup WNS
+     - FF hold WNS
+     - hold buffers
+     - clock pins over 60 ps (SS)
+     - worst clock-pin slew (SS)
+   * - C2
+     - +8.6 ps
+     - +7.0 ps
+     - 3,017
+     - 48 of 9,167
+     - 157 ps
+   * - C3, split pixel input gate
+     - +19.1 ps
+     - +7.2 ps
+     - 2,976
+     - 12 of 9,167
+     - 61.6 ps
+
+The twelve pins left over 60 ps at SS are on one leaf of a scheduler slot's address register and
+two gather quads, at 60.8 to 61.6 ps; the kit's limit applies at the typical corner, where slews are
+lower, which only the sign-off run will read. The skew between gated and free branches is
+unchanged at 137 ps. Chains are still 584 or 585 flops on clk and 397 on pclk, and the
+placed-design check and scan flush pass.
+
+Global routing with the flow's layer adjustments (M2 0.5, M3 0.4, M4 to M7 0.25) ran on C1 and on C2 and was still in its overflow
+iterations after more than 30 of 50 in each case, so both runs were stopped. Neither printed its
+overflow per iteration, and no congestion map was written before they were stopped, so the
+adjustments have not been judged yet. Nothing has been routed, streamed or signed off.

@@ -88,3 +88,23 @@ named.
      - not run
      - 8,303
      - 04_first_clock_tree.rst
+   * - P5
+     - 9e45d3e
+     - placement, split pixel input gate
+     - +0.7
+     - 0
+     - +9.8
+     - not run
+     - not run
+     - 7,691
+     - 04_first_clock_tree.rst
+   * - C3
+     - 9e45d3e
+     - clock tree
+     - +19.1
+     - 0
+     - +7.2
+     - not run
+     - not run
+     - 8,304
+     - 04_first_clock_tree.rst
