@@ -11,25 +11,25 @@ bus crosses it from south to north through two register stages.
 ![Placed layout](doc/layout.png)
 
 The picture, drawn by `scripts/layout_picture.py` from the placed DEF, is the trial netlist at commit
-6cba837: the eight banks in two quads around the scheduler and the delay memory at the east edge,
+9e45d3e: the eight banks in two quads around the scheduler and the delay memory at the east edge,
 with the standard-cell rows and the lower power grid around them.
 
 ## Targets and results
 
-Figures come from commit 6cba837 and the runs named in [runs/](runs/README.rst). The layout
+Figures come from commit 9e45d3e and the runs named in [runs/](runs/README.rst). The layout
 is placed, not routed, so timing uses placement parasitics with ideal clocks.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), setup | 1,111 ps, slack >= 0 | +5.9 ps (TNS 0) | placement, `make place` |
-| hold at FF | slack >= 0 | +10.1 ps | placement, `make place` |
-| scheduler loop group at SS, no exception | slack >= 0 | +210.1 ps | placement |
-| ISP stages group at SS, no exception | slack >= 0 | +216.9 ps | placement |
+| core clock at SS (0.63 V, 100 C), setup | 1,111 ps, slack >= 0 | +0.7 ps (TNS 0) | placement, `make place` |
+| hold at FF | slack >= 0 | +9.8 ps | placement, `make place` |
+| scheduler loop group at SS, no exception | slack >= 0 | +203.1 ps | placement |
+| ISP stages group at SS, no exception | slack >= 0 | +266.1 ps | placement |
 | throughput without fills | >= 99.9% | 100.00% | `sustained`, signoff bench |
 | throughput with a fill beat every 8 cycles | >= 85% | 100.00% (worst case 87.3%) | `workload`, `fill_double_banks` |
-| cells | about 50,000 | 51,711 (synthesis 49,976) | placement |
-| SLVT share of cells | <= 32% | 16.9% | placement |
-| outline | 1.6:1 at 53% starting utilization | core 198.2 x 123.9 um (1.60:1), 54.4% after repair | floorplan |
+| cells | about 50,000 | 51,766 (synthesis 49,976) | placement |
+| SLVT share of cells | <= 32% | 17.0% | placement |
+| outline | 1.6:1 at 53% starting utilization | core 198.2 x 123.9 um (1.60:1), 54.5% after repair | floorplan |
 | signal layers | M1 to M7, M8 and M9 for power | as set | flow settings |
 | IR drop | <= 3% per rail | not run yet | |
 | DRC, LVS | clean | not run yet | |
@@ -45,8 +45,9 @@ setup at SS and hold at FF, and `signoff run --early` passes on the placed datab
 
 Open, in this order:
 
-- The clock tree's worst clock-pin slew is 157 ps at SS, over the kit's 60 ps at the typical
-  corner, on a gated leaf that spans the core; the skew between gated and free branches is 137 ps
+- The clock tree (run C3) meets setup at SS (+19.1 ps) and hold at FF (+7.2 ps) with 2,976 hold
+  buffers, but twelve clock pins read 60.8 to 61.6 ps of slew at SS, against the kit's 60 ps at the
+  typical corner, and the skew between gated and free branches is 137 ps
   ([runs/04](runs/04_first_clock_tree.rst)).
 - Routing has not converged yet, so there is no GDS, no extracted timing, no power, IR drop, DRC or
   LVS figure, and no whole sign-off run. The design is **not signed off**, and no miss list
