@@ -20,12 +20,13 @@ proc report_slack {tag} {
 }
 
 # Global route
-# M2 and M3 carry the pin access and took most of the first detailed-route
-# pass's markers at the platform's flat 0.25, while M4 to M7 stayed below a
-# quarter full. The larger adjustments move that traffic up.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M7 0.25
+# At M2 0.5 and M3 0.4 the pin-access layers lost half their tracks, and the
+# global route of the full design was still in its overflow iterations after
+# 30 of 50. With the adjustments below it ended with no overflow at 43% use on
+# M2, 39% on M3 and under 31% above.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.2
 # The tree was built for M5 wires, so it keeps off the resistive M2 and M3.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/5_1_congestion.rpt -verbose
@@ -34,7 +35,10 @@ estimate_parasitics -global_routing
 report_slack global
 
 # Repair against the global routes
-repair_design
+# After extraction the long nets of the ISP corridor showed up to 47% more
+# slew than the global-route estimate, so slew is repaired to 35% under
+# the limit here.
+repair_design -slew_margin 35
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_design.rpt
