@@ -103,7 +103,21 @@ lower, which only the sign-off run will read. The skew between gated and free br
 unchanged at 137 ps. Chains are still 584 or 585 flops on clk and 397 on pclk, and the
 placed-design check and scan flush pass.
 
-Global routing with the flow's layer adjustments (M2 0.5, M3 0.4, M4 to M7 0.25) ran on C1 and on C2 and was still in its overflow
-iterations after more than 30 of 50 in each case, so both runs were stopped. Neither printed its
-overflow per iteration, and no congestion map was written before they were stopped, so the
-adjustments have not been judged yet. Nothing has been routed, streamed or signed off.
+Global routing with the flow's layer adjustments (M2 0.5, M3 0.4, M4 to M7 0.25) ran on C1 and on
+C2 and was still in its overflow iterations after more than 30 of 50 in each case, so both runs
+were stopped. Those adjustments took half of M2's tracks and 43% of M3's before any signal was
+routed. A probe on C3's database with M2 0.3, M3 0.25 and M4 to M7 0.2 (run G1, 6 threads,
+``-allow_congestion`` so that it would report in any case) ended with no overflow in 10 minutes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              474161        205907           43.43%             0 /  0 /  0
+    M3              702305        271974           38.73%             0 /  0 /  0
+    M4              545515        167062           30.62%             0 /  0 /  0
+    M5              575515        127982           22.24%             0 /  0 /  0
+    M6              480378        146587           30.51%             0 /  0 /  0
+    M7              489895         56044           11.44%             0 /  0 /  0
+    Total          3267769        975556           29.85%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 668023 um
+
+The routing stage now uses those adjustments. Detailed routing, the ECO stage, streaming and the
+whole sign-off run have not been made on the full design yet.

@@ -84,7 +84,7 @@ named.
      - +8.6
      - 0
      - +7.0
-     - see record
+     - did not converge
      - not run
      - 8,303
      - 04_first_clock_tree.rst
@@ -105,6 +105,16 @@ named.
      - 0
      - +7.2
      - not run
+     - not run
+     - 8,304
+     - 04_first_clock_tree.rst
+   * - G1
+     - ea7ce54
+     - global route of C3, layer adjustments 0.3, 0.25, 0.2
+     - not timed
+     - not timed
+     - not timed
+     - 0
      - not run
      - 8,304
      - 04_first_clock_tree.rst
