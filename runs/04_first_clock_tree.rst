@@ -119,5 +119,12 @@ routed. A probe on C3's database with M2 0.3, M3 0.25 and M4 to M7 0.2 (run G1, 
     Total          3267769        975556           29.85%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 668023 um
 
-The routing stage now uses those adjustments. Detailed routing, the ECO stage, streaming and the
-whole sign-off run have not been made on the full design yet.
+The routing stage now uses those adjustments, and its own global route of C3 (run G2, 8 threads)
+also ended with no overflow, at 30.7% use. Timing on the global routes, before the stage's repair,
+read far worse than after the tree::
+
+    route: global slow setup WNS -498.3 ps TNS -10520.5 ps, hold WNS -128.7 ps TNS -5248.0 ps
+    route: global fast setup WNS 106.0 ps TNS 0.0 ps, hold WNS -147.6 ps TNS -21175.6 ps
+
+The paths behind these figures have not been read yet, and the stage's repair, detailed routing,
+the ECO stage, streaming and the whole sign-off run have not been made on the full design.

@@ -118,3 +118,13 @@ named.
      - not run
      - 8,304
      - 04_first_clock_tree.rst
+   * - G2
+     - ea7ce54
+     - global route in the routing stage, before repair
+     - -498.3
+     - -10,520
+     - -147.6
+     - 0
+     - not run
+     - 8,304
+     - 04_first_clock_tree.rst
