@@ -49,8 +49,9 @@ Open, in this order:
   buffers, but twelve clock pins read 60.8 to 61.6 ps of slew at SS, against the kit's 60 ps at the
   typical corner, and the skew between gated and free branches is 137 ps
   ([runs/04](runs/04_first_clock_tree.rst)).
-- The full design has been globally routed with no overflow (run G1), but not yet routed in
-  detail, so there is no GDS, no extracted timing, no power, IR drop, DRC or LVS figure, and no
+- The full design has been globally routed with no overflow (runs G1 and G2), where timing reads
+  -498 ps at SS and -148 ps of hold at FF before the routing stage's repair. It has not been routed
+  in detail, so there is no GDS, no extracted timing, no power, IR drop, DRC or LVS figure, and no
   whole sign-off run. The design is **not signed off**, and no miss list (signoff/pending) exists
   until that run has been made.
 - The outline (die 202.5 x 128.25 um, core 198.2 x 123.9 um) is derived from the cell area on every
