@@ -22,47 +22,46 @@ close $report
 puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations, %d DRC markers" \
   $setup $hold $slews $capacitances $markers]
 
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $capacitances == 0 && $markers == 0} {
+# Hold is held to 10 ps, as in the earlier stages. With both corners in one
+# session, at_mean_arrival takes a reference register that sits about 6 ps
+# later at the fast corner than the one a fast-only session takes, so input
+# ports read that much more hold slack here than at sign-off.
+set hold_margin 10
+if {$setup >= 0 && $hold >= $hold_margin && $slews == 0 && $capacitances == 0 && $markers == 0} {
   puts "eco: nothing to repair, the routed database is copied"
   file copy -force $flow_dir/5_route.odb $flow_dir/5_eco.odb
   file copy -force $flow_dir/5_route.spef $flow_dir/5_eco.spef
   exit
 }
 
-# Pins of a net with their cells' masters and places, to find the nets that
-# the repair changed
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] {*}[$inst getLocation]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set routed_pins {}
+
+# Repair
+# Every signal wire is destroyed first and the design is routed again, from
+# a fresh global route that tracks what the repair changes. The timing stays
+# on the routed parasitics read above. Repairs across the routed wires
+# failed in three ways: the incremental global route kept in the database
+# lost pins (RSZ-0074), the resizer crashed without one, and detailed_route
+# with only the changed nets' wires destroyed stopped after 40 minutes on an
+# untouched pin that had no access point (DRT-1231).
 foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set routed_pins [$net getName] [net_pins $net]
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-
-# Repair, with the routing stage's layers and adjustments
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M7 0.25
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.2
 set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/5_eco_congestion.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells are legalized. Every other cell is locked
 # for the placer and released afterwards.
@@ -81,20 +80,17 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Reroute
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq [net_pins $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
   }
-  incr touched
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $touched nets to reroute"
-global_route -end_incremental -congestion_report_file $flow_dir/5_eco_congestion.rpt
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $resized resized"
+
+# Reroute
+global_route -end_incremental -congestion_report_file $flow_dir/5_eco_congestion_repair.rpt
 detailed_route -output_drc $flow_dir/5_eco_drc.rpt -verbose 1
 global_connect
 
