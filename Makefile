@@ -196,5 +196,13 @@ views: final
 	@cp $(FLOW_DIR)/6_final.lef $(VIEWS_DIR)/spicebush_src.lef
 	@cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/spicebush_src.v
 
+# The whole sign-off run on the final layout, then the own scripts on the same
+# database. Both run even if the first fails, and the target fails if either did.
+SIGNOFF_OUT ?= $(BUILD)/signoff/spicebush_src
+
 signoff: final
-	signoff run signoff/spicebush_src.toml
+	@status=0; \
+	signoff run signoff/spicebush_src.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW_DIR)/6_final.odb BUILD=$(BUILD) THREADS=$(THREADS) \
+	  || status=1; \
+	exit $$status

@@ -14,6 +14,10 @@ estimate_parasitics -placement
 # A fanout limit makes repair_design build scan_en and the other wide enables as trees. Left to
 # slew repair alone, scan_en became a chain of 30 buffers in series.
 set_max_fanout 24 [current_design]
+# Every data port gets a buffer of its own next to its pin, so that the
+# block's port timing does not depend on where its loads were placed.
+# buffer_ports leaves the clock ports to the clock tree.
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin 0
 # Hold is repaired with 10 ps to spare at the fast corner. Most scan links

@@ -37,14 +37,21 @@ report_slack global
 # Repair against the global routes
 # After extraction the long nets of the ISP corridor showed up to 47% more
 # slew than the global-route estimate, so slew is repaired to 35% under
-# the limit here.
-repair_design -slew_margin 35
+# the limit here. On the first global route of the full design the worst
+# setup paths (-498 ps at SS) were high-fanout nets of the depth compare in
+# u_filter, driven by BUFx2 and AO21x1 cells at 230 to 460 ps of slew over
+# wires that placement had estimated shorter: slew and capacitance repair
+# comes first for that reason.
+repair_design -slew_margin 35 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
+# Setup is repaired with 20 ps to spare, since sign-off extracts the
+# routed wires itself and may read a little worse than the router's
+# estimate; hold keeps the 10 ps of the earlier stages.
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
@@ -54,6 +61,8 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 report_slack repaired
+report_checks -scenes slow -path_delay max -group_path_count 3 -digits 1
+report_checks -scenes fast -path_delay min -digits 1
 write_db $flow_dir/5_1_global_route.odb
 
 # Detailed route

@@ -2,10 +2,13 @@ include = "signoff/spicebush_src.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/spicebush_src.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/synth/spicebush_src.v"
+odb = "$build/flow/6_final.odb"
+gds = "$build/flow/6_final.gds"
 
 # power from the workload run; the SoC grid feeds each rail at eight points on the M9 straps,
 # about 43 um apart in x and 64 um in y, as the integration notes give
