@@ -91,12 +91,6 @@ modes = ["func"]
 reason = "asynchronously asserted resets, each reaching only its own two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift mode the reset synchronizers' flops are scan cells, and their data pins take the chain"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.apply_req"]
 reason = "APPLY request, one pclk flop, into the core's request synchronizer"
@@ -111,3 +105,21 @@ scheme = "qualified"
 from = ["u_apb.window_x", "u_apb.window_y", "u_apb.bias", "u_apb.ambient", "u_apb.g_term*"]
 gated_by = ["u_cdc.u_req_sync*"]
 reason = "held configuration set, frozen while the request is up and captured through a clock gate enabled from the synchronized request"
+
+# ports that the interface reserves
+[[allow]]
+what = "constant_output"
+names = ["pix_out_tdata[30]", "pix_out_tdata[31]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "reserved bits, zero by the interface: output pixel TDATA bits 31:30 are always 0, and register bits outside the listed fields read as 0 (Interface, registers); no register field reaches bits 31:30"
+
+[[allow]]
+what = "unread_input"
+names = ["pix_in_tdata[30]", "pix_in_tdata[31]", "pix_in_tdata[48]", "pix_in_tdata[49]", "pix_in_tdata[50]", "pix_in_tdata[51]", "pix_in_tdata[52]", "pix_in_tdata[53]", "pix_in_tdata[54]", "pix_in_tdata[55]", "pix_in_tdata[56]", "pix_in_tdata[57]", "pix_in_tdata[58]", "pix_in_tdata[59]", "pix_in_tdata[60]", "pix_in_tdata[61]", "pix_in_tdata[62]", "pix_in_tdata[63]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "reserved bits, ignored by the interface: input pixel TDATA bits 31:30 and 63:48 are reserved, and register bits outside the listed fields are ignored on write; no register field reaches bits 31:30"
+
+# Synthesis removes registers that hold a constant and have no reset, so the
+# registers they feed are compared over random cycles
+[[retimed]]
+registers = ["request_row[3]", "request_row[7]", "request_row[11]", "request_row[15]",
+             "request_row[19]", "request_row[23]", "request_row[27]", "request_row[31]"]
+reason = "the footprint stage's second row tag of each bank is the constant 2 and its output register has no reset, so synthesis keeps bit 1 as a tie and removes the flop"
