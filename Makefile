@@ -169,10 +169,13 @@ route: cts
 	@$(STAGE) $(FLOW_DIR)/5_route.odb $(LOG_DIR)/5_route.log $(FLOW_DIR)/4_cts.odb $(OR_COMMON) flow/route.tcl -- \
 	  $(OR_RUN) flow/route.tcl
 
+# ECO_SKIP=1 passes the routed database to the final stage unchanged.
+ECO_SKIP ?= 0
+
 eco: route
 	@$(STAGE) $(FLOW_DIR)/5_eco.odb $(LOG_DIR)/5_eco.log $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef \
 	  $(FLOW_DIR)/5_route_drc.rpt $(OR_COMMON) flow/eco.tcl -- \
-	  $(OR_RUN) flow/eco.tcl
+	  env ECO_SKIP=$(ECO_SKIP) $(OR_RUN) flow/eco.tcl
 
 final: eco
 	@$(STAGE) $(FLOW_DIR)/6_final.gds $(LOG_DIR)/6_final.log $(FLOW_DIR)/5_eco.odb $(OR_COMMON) flow/final.tcl -- \
@@ -199,10 +202,12 @@ views: final
 # The whole sign-off run on the final layout, then the own scripts on the same
 # database. Both run even if the first fails, and the target fails if either did.
 SIGNOFF_OUT ?= $(BUILD)/signoff/spicebush_src
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 signoff: final
 	@status=0; \
-	signoff run signoff/spicebush_src.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/spicebush_src.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW_DIR)/6_final.odb BUILD=$(BUILD) THREADS=$(THREADS) \
 	  || status=1; \
 	exit $$status

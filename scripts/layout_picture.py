@@ -1,5 +1,7 @@
 # Draws doc/layout.png from a DEF of the block. Run with KLayout:
-#   klayout -zz -r scripts/layout_picture.py -rd def_path=build/flow/3_place.def -rd out_path=doc/layout.png
+#   klayout -zz -r scripts/layout_picture.py -rd def_path=build/flow/6_final.def -rd out_path=doc/layout.png
+# Optional: -rd hide=M5,M6,... lists the layers to hide (prefixes). The default hides the power
+# straps on M8 and M9 and their vias, so the signal routing on M1 to M7 shows.
 import os
 import pya
 
@@ -17,8 +19,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
 view.max_hier()
 
-# Cells, macros and pins stay; the power straps above M4 and the vias under them are hidden.
-hidden = ("M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8")
+hidden = tuple(name for name in globals().get("hide", "M8,M9,V7,V8").split(",") if name)
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
