@@ -159,15 +159,27 @@ clean-flow:
 # clock tree, routing, ECO and final views
 VIEWS_DIR := $(BUILD)/views
 
-.PHONY: cts route eco final views signoff
+.PHONY: cts global-route route eco final views signoff
 
 cts: place
 	@$(STAGE) $(FLOW_DIR)/4_cts.odb $(LOG_DIR)/4_cts.log $(FLOW_DIR)/3_place.odb $(OR_COMMON) flow/cts.tcl -- \
 	  $(OR_RUN) flow/cts.tcl
 
-route: cts
-	@$(STAGE) $(FLOW_DIR)/5_route.odb $(LOG_DIR)/5_route.log $(FLOW_DIR)/4_cts.odb $(OR_COMMON) flow/route.tcl -- \
-	  $(OR_RUN) flow/route.tcl
+global-route: cts
+	@$(STAGE) $(FLOW_DIR)/5_1_global_route.odb $(LOG_DIR)/5_1_global_route.log $(FLOW_DIR)/4_cts.odb $(OR_COMMON) \
+	  flow/global_route.tcl -- \
+	  $(OR_RUN) flow/global_route.tcl
+
+# Detailed routing may take more threads than the other stages
+# (ROUTE_THREADS), and may be ended after ROUTE_END_ITER of the router's
+# iterations, with what it has not repaired left in the database.
+ROUTE_THREADS  ?= $(THREADS)
+ROUTE_END_ITER ?=
+
+route: global-route
+	@$(STAGE) $(FLOW_DIR)/5_route.odb $(LOG_DIR)/5_route.log $(FLOW_DIR)/5_1_global_route.odb $(OR_COMMON) \
+	  flow/route.tcl -- \
+	  env ROUTE_END_ITER=$(ROUTE_END_ITER) $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OR_RUN)) flow/route.tcl
 
 # ECO_SKIP=1 passes the routed database to the final stage unchanged.
 ECO_SKIP ?= 0

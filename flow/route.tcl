@@ -1,11 +1,12 @@
-# Global and detailed routing on M1 to M7
+# Detailed routing on M2 to M7, from the global routes and their guides
 source flow/setup.tcl
 
-read_db $flow_dir/4_cts.odb
+read_db $flow_dir/5_1_global_route.odb
 apply_settings
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Report slack, TNS and hold at both corners under one tag
 proc report_slack {tag} {
@@ -19,60 +20,23 @@ proc report_slack {tag} {
   }
 }
 
-# Global route
-# At M2 0.5 and M3 0.4 the pin-access layers lost half their tracks, and the
-# global route of the full design was still in its overflow iterations after
-# 30 of 50. With the adjustments below it ended with no overflow at 43% use on
-# M2, 39% on M3 and under 31% above.
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.2
-# The tree was built for M5 wires, so it keeps off the resistive M2 and M3.
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -congestion_iterations 50 -congestion_report_file $flow_dir/5_1_congestion.rpt -verbose
-
-estimate_parasitics -global_routing
-report_slack global
-
-# Repair against the global routes
-# After extraction the long nets of the ISP corridor showed up to 47% more
-# slew than the global-route estimate, so slew is repaired to 35% under
-# the limit here. On the first global route of the full design the worst
-# setup paths (-498 ps at SS) were high-fanout nets of the depth compare in
-# u_filter, driven by BUFx2 and AO21x1 cells at 230 to 460 ps of slew over
-# wires that placement had estimated shorter: slew and capacitance repair
-# comes first for that reason.
-repair_design -slew_margin 35 -cap_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_design.rpt
-
-estimate_parasitics -global_routing
-# Setup is repaired with 20 ps to spare, since sign-off extracts the
-# routed wires itself and may read a little worse than the router's
-# estimate; hold keeps the 10 ps of the earlier stages.
-repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_timing.rpt
-global_connect
-check_placement -verbose
-
-estimate_parasitics -global_routing
-report_slack repaired
-report_checks -scenes slow -path_delay max -group_path_count 3 -digits 1
-report_checks -scenes fast -path_delay min -digits 1
-write_db $flow_dir/5_1_global_route.odb
-
 # Detailed route
-detailed_route -output_drc $flow_dir/5_route_drc.rpt -verbose 1
+# On 8 threads the full design took 40 minutes for the first of the
+# router's iterations and about an hour for each of the next two, and still
+# had 2,787 violations after three. ROUTE_END_ITER, when set, ends the
+# router after that many iterations, leaving what it has not repaired.
+set route_args {}
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
+  puts "route: detailed routing ends after iteration $::env(ROUTE_END_ITER)"
+}
+detailed_route -output_drc $flow_dir/5_route_drc.rpt -verbose 1 {*}$route_args
 
 # ASAP7 has no antenna rules, so this is expected to find nothing.
 set antennas [check_antennas -report_file $flow_dir/5_route_antennas.rpt]
 if {$antennas > 0} {
   repair_antennas
-  detailed_route -output_drc $flow_dir/5_route_drc.rpt -verbose 1
+  detailed_route -output_drc $flow_dir/5_route_drc.rpt -verbose 1 {*}$route_args
   check_antennas -report_file $flow_dir/5_route_antennas.rpt
 }
 report_design_area
