@@ -128,3 +128,63 @@ named.
      - not run
      - 8,304
      - 04_first_clock_tree.rst
+   * - P6
+     - 81877ba
+     - placement, port buffers
+     - +0.7
+     - 0
+     - +9.8
+     - not run
+     - not run
+     - 7,723
+     - 05_first_full_route.rst
+   * - C4
+     - 81877ba
+     - clock tree
+     - +21.0
+     - 0
+     - +7.4
+     - not run
+     - not run
+     - 8,321
+     - 05_first_full_route.rst
+   * - G3
+     - ea7ce54
+     - global route of C3 in a probe, paths read
+     - -498.3
+     - -10,520
+     - not read
+     - 0
+     - not run
+     - 8,304
+     - 05_first_full_route.rst
+   * - R1
+     - 81877ba
+     - global route of C4 and its repair; detailed route stopped in iteration 3
+     - +14.7 (global routes)
+     - 0
+     - -58.1 (global routes)
+     - 0
+     - 2,787 after iteration 2
+     - 
+     - 05_first_full_route.rst
+   * - R2
+     - ca9ea2b
+     - detailed route ended after iteration 1, ECO skipped, GDS
+     - -19.9
+     - -36.3
+     - -27.4
+     - 0
+     - 4,032
+     - 8,622
+     - 05_first_full_route.rst
+   * - S1
+     - ca9ea2b
+     - whole sign-off run on R2's layout, both modes, SS/TT/FF
+     - -19.9
+     - -36.3 (3 endpoints)
+     - -27.4
+     - 
+     - 3,352 router, 190 deck
+     - 8,487
+     - 05_first_full_route.rst
