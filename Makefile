@@ -119,9 +119,10 @@ check-placed: place
 	  { grep -E "^FAIL|Error" $(LOG_DIR)/check_placed.log; echo "check_placed: FAILED"; exit 1; }
 	@grep -E "^(utilization|SLVT|chains|check_placed)" $(LOG_DIR)/check_placed.log
 
-# The placed-design check must fail on a flipped bank and on a pin off its edge.
+# The placed-design check must fail on a flipped bank, a pin off its edge and
+# a die off the frozen outline.
 test-check-placed: place
-	@for bad in flipped_bank moved_pin; do \
+	@for bad in flipped_bank moved_pin wide_die; do \
 	  env PLACED_DB=$(FLOW_DIR)/3_place.odb BAD_CASE=$$bad BAD_DB=$(FLOW_DIR)/bad_$$bad.odb \
 	    $(OPENROAD) -exit -no_init tests/cases/misplaced.tcl > $(LOG_DIR)/bad_$$bad.log 2>&1 || \
 	    { tail -n 5 $(LOG_DIR)/bad_$$bad.log; exit 1; }; \

@@ -10,10 +10,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Outline
-# The core holds the cells at 53% of its area, macros counted as cells:
+# The outline is frozen (specification, "Floorplan"): a core of 198.18 x
+# 123.93 um inside a die of 202.50 x 128.25 um. It was derived once, at RTL
+# freeze, from the scan netlist's cell area at 53% utilization and 1.6:1:
 #   core_area = (cell_area + macro_area) / 0.53, width = sqrt(1.6 * core_area)
-# Every DFFHQN is counted at the area of the SDFH that replaces it in the scan
-# stage, so the scan netlist is what fills 53%.
+# That derivation is still printed for the record, but it no longer sizes the
+# core, so an RTL change after freeze cannot move the outline.
+set core_width 198.18
+set core_height 123.93
 set utilization 0.53
 set aspect 1.6
 set cell_area 0.0
@@ -42,11 +46,17 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt($aspect * $core_area) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set derived_area [expr {($cell_area + $macro_area) / $utilization}]
+set derived_width [expr {$site_width * round(sqrt($aspect * $derived_area) / $site_width)}]
+set derived_height [expr {$row_height * round($derived_width / $aspect / $row_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, derivation gives %.2f x %.2f um, frozen core %.2f x %.2f um (%.1f%% utilization)" \
+  $cell_area $macro_area $derived_width $derived_height $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+foreach {name value step} [list width $core_width $site_width height $core_height $row_height] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error "floorplan: frozen core $name $value um is not a whole number of [format %.3f $step] um steps"
+  }
+}
 
 # Eight rows of margin hold the pins and the row end caps.
 set margin [expr {8 * $row_height}]

@@ -30,6 +30,21 @@ proc um {value} {
   return [expr {$value / double($dbu)}]
 }
 
+# Outline
+# Frozen at RTL freeze (specification, "Floorplan"): die 202.50 x 128.25 um,
+# core 198.18 x 123.93 um, placed at the origin with the core 2.16 um inside.
+foreach {name box x0 y0 x1 y1} [list die $die 0 0 202.50 128.25 core $core 2.16 2.16 200.34 126.09] {
+  set got [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  puts [format "%s (%.3f %.3f) (%.3f %.3f) um" $name {*}$got]
+  foreach a $got b [list $x0 $y0 $x1 $y1] {
+    if {abs($a - $b) > 0.0005} {
+      fail [format "%s is (%.3f %.3f) (%.3f %.3f) um, frozen outline (%.2f %.2f) (%.2f %.2f) um" \
+        $name {*}$got $x0 $y0 $x1 $y1]
+      break
+    }
+  }
+}
+
 # Utilization
 # Cells, taps and macros over the core, as sign-off counts it. The outline is
 # sized for 53% with scan flops, and placement repair may add up to 9 points.

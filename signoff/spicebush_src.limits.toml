@@ -85,3 +85,10 @@ min = 85.0
 [[goal]]
 figure = "bench_nofill_throughput_pct"
 min = 99.9
+
+# outline, fixed at RTL freeze: die 202.50 x 128.25 um around a core of
+# 198.18 x 123.93 um (1.60:1 at 53% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 25970.0
+max = 25971.0

@@ -1,5 +1,5 @@
 # Bad placed databases for scripts/check_placed.tcl
-# usage: PLACED_DB=... BAD_CASE=flipped_bank|moved_pin BAD_DB=... openroad -exit -no_init tests/cases/misplaced.tcl
+# usage: PLACED_DB=... BAD_CASE=flipped_bank|moved_pin|wide_die BAD_DB=... openroad -exit -no_init tests/cases/misplaced.tcl
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 
@@ -32,6 +32,12 @@ switch $::env(BAD_CASE) {
         [expr {$x + $width}] [$die yMax]
     }
     puts "moved pix_out_tvalid"
+  }
+  wide_die {
+    # die widened by one site on the east side, as a re-derived outline would
+    set die [$block getDieArea]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [$block getDbUnitsPerMicron] * 54 / 1000}] [$die yMax]]
+    puts "widened the die"
   }
   default {
     error "unknown case $::env(BAD_CASE)"
