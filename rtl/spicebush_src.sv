@@ -407,7 +407,7 @@ module spicebush_src
   logic         flt_offset_y;
   logic [7:0]   flt_frac_x;
   logic [7:0]   flt_frac_y;
-  logic signed [17:0] flt_reference;
+  logic [11:0][17:0] flt_reference;  // one copy per gathered quad
   logic [8:0]   flt_inside;
   logic         flt_switch;
 

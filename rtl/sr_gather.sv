@@ -40,7 +40,7 @@ module sr_gather #(
   output logic                              flt_offset_y,
   output logic [7:0]                        flt_frac_x,
   output logic [7:0]                        flt_frac_y,
-  output logic signed [17:0]                flt_reference,
+  output logic [11:0][17:0]                 flt_reference,
   output logic [8:0]                        flt_inside,
   output logic                              flt_switch
 );
@@ -184,9 +184,23 @@ module sr_gather #(
     flt_offset_y <= release_pixel.offset_y;
     flt_frac_x   <= release_pixel.frac_x;
     flt_frac_y   <= release_pixel.frac_y;
-    flt_reference <= release_pixel.reference_depth;
     flt_inside   <= release_pixel.quad_inside;
     flt_switch   <= release_pixel.switch_flag;
+  end
+
+  // Reference copies
+  // The biased reference goes to 48 depth comparators in the filter. One register for all of
+  // them needed a buffer tree of about ten stages on each bit, which cost the slow corner 20 ps
+  // after routing. Each gathered quad's four comparators get a copy of their own, which the
+  // placer puts beside them. keep stops synthesis from merging the equal copies.
+  for (genvar quad = 0; quad < 12; quad++) begin : gen_reference
+    logic [17:0] reference_copy;
+
+    (* keep *) always_ff @(posedge filter_clk) begin
+      reference_copy <= release_pixel.reference_depth;
+    end
+
+    assign flt_reference[quad] = reference_copy;
   end
 
 endmodule

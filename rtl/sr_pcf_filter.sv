@@ -20,7 +20,7 @@ module sr_pcf_filter
   input  logic         flt_offset_y,
   input  logic [7:0]   flt_frac_x,
   input  logic [7:0]   flt_frac_y,
-  input  logic signed [17:0] flt_reference,
+  input  logic [11:0][17:0] flt_reference,
   input  logic [8:0]   flt_inside,
   input  logic         flt_switch,
 
@@ -31,15 +31,18 @@ module sr_pcf_filter
 );
 
   // Depth compare on all 48 gathered texels
-  // A negative reference lights every texel and one above 65535 none.
+  // A negative reference lights every texel and one above 65535 none. The four texels of each
+  // gathered quad compare with that quad's own copy of the reference.
   logic [47:0] texel_lit;
 
   always_comb begin
     for (int texel = 0; texel < 48; texel++) begin
       logic [15:0] depth;
+      logic [17:0] reference;
 
       depth            = flt_quads[16 * texel +: 16];
-      texel_lit[texel] = flt_reference[17] | (~flt_reference[16] & (flt_reference[15:0] <= depth));
+      reference        = flt_reference[texel / 4];
+      texel_lit[texel] = reference[17] | (~reference[16] & (reference[15:0] <= depth));
     end
   end
 
