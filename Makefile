@@ -160,7 +160,7 @@ clean-flow:
 # clock tree, routing, ECO and final views
 VIEWS_DIR := $(BUILD)/views
 
-.PHONY: cts global-route route eco final views signoff
+.PHONY: cts global-route route eco final views write-views signoff
 
 cts: place
 	@$(STAGE) $(FLOW_DIR)/4_cts.odb $(LOG_DIR)/4_cts.log $(FLOW_DIR)/3_place.odb $(OR_COMMON) flow/cts.tcl -- \
@@ -194,23 +194,41 @@ final: eco
 	@$(STAGE) $(FLOW_DIR)/6_final.gds $(LOG_DIR)/6_final.log $(FLOW_DIR)/5_eco.odb $(OR_COMMON) flow/final.tcl -- \
 	  $(OR_RUN) flow/final.tcl
 
-# Hand-off views. Each Liberty model is written in a session of its own from
-# the functional SDC without its set_driving_cell.
+# Hand-off views. write-views writes them from the final database as it
+# stands, and views brings the layout up to date first. Each Liberty model is
+# written in a session of its own, with one corner loaded and the mode's SDC
+# without its set_driving_cell.
+VIEW_MODES   := func shift
+VIEW_CORNERS := ss ff
+VIEW_SPEF    := $(VIEWS_DIR)/spicebush_src.spef
+VIEW_CHAINS  := $(VIEWS_DIR)/spicebush_src_chains.txt
+
 views: final
+	@$(MAKE) --no-print-directory write-views
+
+write-views:
 	@mkdir -p $(VIEWS_DIR)/constraints $(VIEWS_DIR)/model
-	@cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEWS_DIR)/constraints/
-	@cp constraints/func.sdc $(VIEWS_DIR)/model/func.sdc
+	@cp $(MODE_SDCS) constraints/common.sdc $(VIEWS_DIR)/constraints/
+	@cp $(MODE_SDCS) $(VIEWS_DIR)/model/
 	@sed '/^set_driving_cell/d' constraints/common.sdc > $(VIEWS_DIR)/model/common.sdc
-	@for corner in ss ff; do \
-	  $(STAGE) $(VIEWS_DIR)/spicebush_src_$$corner.lib $(LOG_DIR)/6_model_$$corner.log $(FLOW_DIR)/6_final.odb \
-	    $(VIEWS_DIR)/model/func.sdc $(VIEWS_DIR)/model/common.sdc flow/final.tcl -- \
-	    env $(OR_ENV) MODEL_CORNER=$$corner MODEL_SDC=$(VIEWS_DIR)/model/func.sdc \
-	    MODEL_FILE=$(VIEWS_DIR)/spicebush_src_$$corner.lib \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/final.tcl || exit 1; \
+	@if grep -q set_driving_cell $(VIEWS_DIR)/model/common.sdc; then \
+	  echo "views: set_driving_cell is left in $(VIEWS_DIR)/model/common.sdc"; exit 1; fi
+	@$(STAGE) $(VIEW_CHAINS) $(LOG_DIR)/7_views.log $(FLOW_DIR)/6_final.odb flow/views.tcl flow/clock_domain.tcl -- \
+	  env $(OR_ENV) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/views.tcl
+	@for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    view=$(VIEWS_DIR)/spicebush_src_$${mode}_$$corner; \
+	    $(STAGE) $$view.lib $(LOG_DIR)/7_model_$${mode}_$$corner.log $(FLOW_DIR)/6_final.odb $(VIEW_SPEF) \
+	      $(VIEWS_DIR)/model/$$mode.sdc $(VIEWS_DIR)/model/common.sdc flow/timing_model.tcl -- \
+	      env $(OR_ENV) MODEL_CORNER=$$corner MODEL_MODE=$$mode MODEL_SDC=$(VIEWS_DIR)/model/$$mode.sdc \
+	      MODEL_SPEF=$(VIEW_SPEF) MODEL_CLOCKS=$$view.clocks.rpt MODEL_FILE=$$view.lib \
+	      $(OPENROAD) -exit -no_init -threads $(THREADS) flow/timing_model.tcl || exit 1; \
+	  done; \
 	done
 	@cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/spicebush_src.gds
 	@cp $(FLOW_DIR)/6_final.lef $(VIEWS_DIR)/spicebush_src.lef
 	@cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/spicebush_src.v
+	@cat $(VIEWS_DIR)/*.clocks.rpt | grep -v "^#"
 
 # The whole sign-off run on the final layout, then the own scripts on the same
 # database. Both run even if the first fails, and the target fails if either did.
@@ -218,7 +236,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/spicebush_src
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: final
+signoff: views
 	@status=0; \
 	signoff run signoff/spicebush_src.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW_DIR)/6_final.odb BUILD=$(BUILD) THREADS=$(THREADS) \

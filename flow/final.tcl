@@ -1,41 +1,4 @@
-# Fill, final database, netlist, DEF, abstract and GDS, or one corner's timing model
-set platform $::env(PLATFORM_DIR)
-set flow_dir $::env(FLOW_DIR)
-
-# Timing model
-# Each corner is written in a session that loads only that corner, because
-# with both loaded the fast model got the slow clock-to-output. The SDC
-# comes without set_driving_cell, which would add the port driver to every arc.
-if {[info exists ::env(MODEL_CORNER)]} {
-  set corner $::env(MODEL_CORNER)
-  set process [string toupper $corner]
-  source $platform/liberty_suppressions.tcl
-  foreach vt {LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-  }
-  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-  read_liberty $platform/lib/NLDM/fakeram_32x46.lib
-  read_db $flow_dir/6_final.odb
-
-  set ::clock_tree_built 1
-  read_sdc $::env(MODEL_SDC)
-  set_propagated_clock [all_clocks]
-
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $flow_dir/6_final_$corner.spef
-  read_spef $flow_dir/6_final_$corner.spef
-  report_worst_slack -max
-  report_worst_slack -min
-
-  write_timing_model -library_name spicebush_src_$corner -cell_name spicebush_src $::env(MODEL_FILE)
-  exit
-}
-
+# Fill, final database, netlist, DEF, abstract and GDS
 source flow/setup.tcl
 
 read_db $flow_dir/5_eco.odb

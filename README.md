@@ -60,7 +60,8 @@ lock,design,bench`), coverage (in CI), and mutants (28 of 30 and 20 of 20 caught
 and why no port can show them are in [runs/03](runs/03_bench_coverage_mutants.rst)), the
 constraints by mode, and the flow through placement with port buffers, scan stitching and repair
 at both corners, the clock tree, global routing with its repair, a first detailed route, GDS, and
-one whole sign-off run in both modes (S1, failed, every miss in signoff/pending). Placement meets setup at SS
+one whole sign-off run in both modes (S1, failed, every miss in signoff/pending), and the hand-off
+views, written by `make write-views` from R2's final database in 10.5 minutes on 3 threads. Placement meets setup at SS
 and hold at FF, `signoff run --early` passes on the placed database, and on the clock-tree
 database `signoff run --only size,equiv,rtl,structure,crossings,gatesim,macros,grid` passes once
 the reserved port bits and the constant row-tag flops are listed in the configuration.
@@ -118,7 +119,8 @@ Yosys with read_slang, OpenROAD and OpenSTA, KLayout, Icarus Verilog, and OpenRO
 | `make check-placed` | placed design against the floorplan and scan targets |
 | `make own-checks` | the project's own sign-off scripts on the current database |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the layout stages after placement, each from the last one's database |
-| `make signoff` | the layout to GDS, then `signoff run signoff/spicebush_src.toml` in full and the own scripts on the final database (`THREADS`, `ROUTE_THREADS`, `ROUTE_END_ITER`, `ECO_SKIP`, `SIGNOFF_FLAGS=--record`) |
+| `make views` | the layout to GDS, then the hand-off views in `build/views/`: GDS, LEF, Liberty of each mode at SS and FF, netlist with its traced chain list, SPEF, the mode SDCs and a clock report (`make write-views` writes them from the final database as it stands) |
+| `make signoff` | the layout and its views, then `signoff run signoff/spicebush_src.toml` in full and the own scripts on the final database (`THREADS`, `ROUTE_THREADS`, `ROUTE_END_ITER`, `ECO_SKIP`, `SIGNOFF_FLAGS=--record`) |
 | `signoff run signoff/spicebush_src.toml --only lock,design,bench` | the testbench in sign-off |
 
 The test command is `make ci`. It runs `signoff run` on the RTL (lock, design, bench, coverage,
