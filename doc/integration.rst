@@ -6,38 +6,174 @@ two instances, one per eye, built from the same views. Each instance has its
 own pixel streams, fill stream, APB port and scan ports, and each passes one
 ISP frame bus through from its south edge to its north edge.
 
+Every figure below that comes from the layout was measured on routed layout
+R2 (flow of commit ``ca9ea2b``, recorded in commit ``586ac21``), the one
+routed layout so far. It is not signed off, and the figures will be replaced
+after the closure run.
+
 
 Hand-off views
 --------------
 
-Every view is built from the routed database by the project's Makefile.
+``make views`` writes every view into ``build/views/`` from the final
+database, and ``make signoff`` runs it first. ``make write-views`` writes them
+from the final database as it stands, without bringing the layout up to date.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 30 54
 
    * - View
+     - File
      - Contents
    * - GDS
-     - full layout, with the SRAM macros as placed instances of the kit's
-       ``fakeram_256x64`` and ``fakeram_32x46``
+     - ``spicebush_src.gds``
+     - full layout, streamed with the kit's LEF and DEF layer map (M1 to M9
+       on 19/0 to 90/0, pins on datatype 251). The SRAMs are empty cells
+       ``fakeram_256x64`` and ``fakeram_32x46``, because the kit has no
+       layout for them.
    * - LEF
-     - abstract with the outline, the pins on their planned edges, routing
-       obstructions over the block, and the VDD and VSS pins on M9
+     - ``spicebush_src.lef``
+     - abstract of 202.50 x 128.25 um with every signal pin on its edge and
+       layer (see `Port timing`_), VDD and VSS on M9, and obstructions on M1
+       to M9 over the whole block
    * - Liberty
-     - timing model of the block at the SS and the FF corner, functional
-       mode
+     - ``spicebush_src_func_ss.lib``, ``spicebush_src_func_ff.lib``,
+       ``spicebush_src_shift_ss.lib``, ``spicebush_src_shift_ff.lib``
+     - timing model of each mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
    * - Netlist
-     - Verilog after scan stitching and the final ECO, with the chain list
+     - ``spicebush_src.v``, ``spicebush_src_chains.txt``
+     - Verilog of the final database with the scan chains, without fill and
+       taps, and the chain list traced in it
    * - SPEF
-     - extracted parasitics of the routed block
+     - ``spicebush_src.spef``
+     - parasitics of the routed block. The kit has one set of extraction
+       rules, so this one file serves SS and FF.
    * - SDC
-     - one file for each mode, ``func`` and ``shift``
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``,
+       ``constraints/common.sdc``
+     - the sign-off constraints of each mode, as committed
+   * - Clock report
+     - ``spicebush_src_MODE_CORNER.clocks.rpt``
+     - insertion delay and skew of each clock, from the session that wrote
+       the Liberty
 
-The Liberty views and every figure that involves the SRAMs rest on the SRAMs'
-typical-only view with a 10% derate, so they are estimates. Until the block
-signs off, the views come from the best routed database, and the project's
-README says so.
+Each Liberty model is written in a session that loads only its own corner,
+because with both corners loaded the FF model got the SS clock-to-output. The
+model is written from the mode's SDC without ``set_driving_cell``, which
+the model would otherwise count into every arc, so the SoC's own drivers are
+timed at the top. The models carry the clock trees as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and
+``pclk``. VDD and VSS appear in them as input pins without arcs, and so do
+the reserved port bits. ``scan_en`` has arcs only in the shift
+models, because the functional mode holds it at 0. ``common.sdc`` sources
+the sign-off tool's ``/opt/signoff/sdc.tcl``, which sets each port delay
+against the register nearest the mean clock arrival.
+
+Estimates
+~~~~~~~~~
+
+The SRAMs have a typical-only view, which the constraints derate by 10%.
+In the functional models no port arc passes through an SRAM, because every
+port reaches a register first. The model sessions on R2 found no path from
+an input through an SRAM's data pins, and none from an SRAM's outputs to an
+output. In the shift models, ``scan_en`` reaches the chip enable of every
+SRAM, which it holds low during shift, so its setup and hold arcs rest on
+the SRAM views and are estimates. So are the block's own timing of the paths
+into and out of the banks and the delay memory (the bank read stage, the
+scheduler loop's bank pins and the SRAMs' hold checks) and the SRAM power in
+every power figure. The GDS holds no SRAM layout at all. Until the block
+signs off, every view comes from the best routed database, and the project's
+README says which one.
+
+
+Port timing
+-----------
+
+The SoC's share of each interface is the external delay of the
+specification, section *Port budgets*, on both the inputs and the outputs.
+It assumes a ``BUFx2_ASAP7_75t_R`` driving every input and 5 fF on every
+output. Positions are in die coordinates. The pins of a group on the west or
+east edge lie anywhere within its range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 14 10 30
+
+   * - Ports
+     - Edge and position (um)
+     - Layer
+     - Clock
+     - External delay (ps)
+   * - ``pix_in_*``
+     - west, y 56.1 to 72.1
+     - M4
+     - ``clk``
+     - 445
+   * - ``pix_out_*``
+     - east, y 54.1 to 74.1
+     - M4
+     - ``clk``
+     - 500
+   * - ``fill_*``
+     - south, x 57.22 to 174.85, evenly spaced
+     - M5 and M7 in turn
+     - ``clk``
+     - 610
+   * - ``isp_in_data``, ``isp_in_side``
+     - south, x 30.71 to 57.22, evenly spaced
+     - M5 and M7 in turn
+     - ``clk``
+     - 555
+   * - ``isp_out_data``, ``isp_out_side``
+     - north, each bit above the same bit of ``isp_in_*``
+     - as that bit
+     - ``clk``
+     - 555
+   * - ``apb_*``
+     - west, y 2.2 to 54.1
+     - M4
+     - ``pclk``
+     - 4,000
+   * - ``pclk``, ``presetn``
+     - west, y 2.2 to 54.1
+     - M4
+     -
+     - ``presetn`` bounded to one ``pclk`` period
+   * - ``clk``, ``rst_n``
+     - west, y 74.1 to 126.1
+     - M4
+     -
+     - ``rst_n`` bounded to one ``clk`` period
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - west, y 74.1 to 126.1
+     - M4
+     - ``clk``
+     - 40% of the period, 444 in ``func``, 2,000 in ``shift``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - west, y 74.1 to 126.1
+     - M4
+     - ``pclk``
+     - 40% of the period, 4,000 in ``func``, 2,000 in ``shift``
+   * - ``scan_en``
+     - west, y 74.1 to 126.1
+     - M4
+     - ``clk``
+     - 2,000 in ``shift``, held at 0 in ``func``
+
+The views of R2 still carry an earlier pin placement, with the ISP pins
+packed between x 47.6 and 57.2 um and the fill pins between x 96.8 and
+105.7 um on M7 only. The closure run replaces them with the placement in the
+table.
+
+The port delays count from the mean clock arrival at the block's registers,
+not from the ``clk`` pin, so the SoC's registers on these interfaces must be
+clocked at about the time that the block's registers are, which is the
+block's mean insertion delay after the ``clk`` pin (see `Clocks and
+resets`_). Every stream ready and every APB output comes from a register
+inside the block, and every stream input is registered near its pins. The
+crossings between ``clk`` and ``pclk`` are internal, so the SoC needs no
+crossing constraint of its own for this block.
 
 
 Clocks and resets
@@ -59,49 +195,184 @@ Clocks and resets
    * - ``presetn``
      - APB reset, active low, asserted and released at any time
 
+The insertion delays below are the latency of the rising edge from the clock
+pin to the flops' clock pins, taken midway between the early and the late
+arrival so that the 5% derate counts once. The skew is the spread of those
+latencies. They were measured by ``flow/timing_model.tcl`` on R2's final
+database and its extracted parasitics, in the functional mode (the shift
+mode gives the same figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 28 12 28
+
+   * - Clock
+     - Corner
+     - Flops
+     - Insertion min / mean / max (ps)
+     - Skew (ps)
+     - Liberty tree arcs, min / max (ps)
+   * - ``clk``
+     - SS
+     - 8,761
+     - 320.9 / 384.9 / 473.9
+     - 153.0
+     - 315.2 / 481.7
+   * - ``clk``
+     - FF
+     - 8,761
+     - 199.8 / 238.8 / 318.7
+     - 118.9
+     - 196.6 / 323.3
+   * - ``pclk``
+     - SS
+     - 397
+     - 171.2 / 185.0 / 196.6
+     - 25.4
+     - 168.8 / 201.0
+   * - ``pclk``
+     - FF
+     - 397
+     - 109.3 / 117.9 / 124.7
+     - 15.4
+     - 107.9 / 127.0
+
+The nine SRAM clock pins sit on the ``clk`` register tree at 395.7 to
+421.4 ps at SS and 245.4 to 261.5 ps at FF. The latest flops are those of
+the gather slots behind their clock gates. The SoC's tree must therefore
+reach each instance's ``clk`` pin about 385 ps (SS) before it reaches the
+SoC's own registers on the block's ports. The Liberty's tree arcs give the
+top's timing the same figure.
+
 Both resets are synchronized inside the block, so the SoC can drive them
-from any source. Both clocks must run during either reset, and each reset
-must be held for at least its minimum length (interface document, section
-*Resets*).
+from any source. Both clocks must run during either reset. The block's
+ports follow each reset as below, in edges of the reset's own clock, where
+edge 1 is the first edge that samples the pin's new level. The interface
+document, section *Resets*, gives the derivation of the lengths and the
+behaviour edge by edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - Reset
+     - Minimum low time
+     - After the pin falls
+     - After the pin rises
+   * - ``rst_n``
+     - 32 ``clk`` cycles (35.6 ns)
+     - edge 3: ``pix_in_tready`` and ``fill_tready`` low. Edge 4: core
+       cleared, ``pix_out_tvalid`` low.
+     - edge 4: ``fill_tready`` high. Edge 5: ``pix_in_tready`` high,
+       earliest fill transfer. Edge 6: earliest pixel transfer.
+   * - ``presetn``
+     - 4 ``pclk`` cycles (40 ns)
+     - edge 3: ``apb_pready`` low. Edge 4: APPLY request cleared. Edge 5:
+       configuration registers cleared.
+     - edge 5: ``apb_pready`` high. Edge 6: earliest transfer.
+
+At power-up both resets are asserted with both clocks running and held for
+their minimum lengths, and they may be released in either order. Software
+then configures the block as in `Software`_. After a core reset alone the
+APB side keeps its registers and STATUS.CORE_RESET reads 1 until the core is
+out of reset. A staged set is lost with the core reset, so software must
+write CTRL.APPLY again once CORE_RESET reads 0. After an APB reset alone the
+registers read 0 and the core keeps processing with its active set. The ISP
+bus passes throughout either reset.
 
 
 ISP bus
 -------
 
 The ISP's 272-bit frame bus (``isp_in_data``, ``isp_in_side``) enters on the
-south edge inside the ISP corridor and leaves on the north edge
-(``isp_out_data``, ``isp_out_side``). Inside the block it passes exactly two
-register stages on ``clk``, so the ISP side sees two ``clk`` cycles of
-latency through each instance. The stages have no enable and no reset, so the
-bus is never held by either of the block's resets. The first stage sits
-within 20 um of the south pins and the second within 20 um of the north
-pins, which leaves the ISP ports the budget given in the specification,
-section *Port budgets*. During scan shift both stages are part of the
+south edge and leaves on the north edge (``isp_out_data``, ``isp_out_side``)
+inside the ISP corridor, which lies west of the bank cluster at die x 30.71
+to 57.22 um. The 272 pins of each edge are spread evenly over the corridor,
+about 0.1 um apart, data bits first from the west and the sideband last, on
+M5 and M7 in turn. Each output bit lies directly above its input bit on the
+same layer, so the SoC routes the bus to and from the block on the same
+tracks.
+
+Inside the block the bus passes exactly two register stages on ``clk``, so
+the ISP side sees two ``clk`` cycles of latency through each instance. The
+stages have no enable and no reset, so the bus is never held by either of
+the block's resets, and their contents are undefined for the first two
+cycles after power-up. Stage 1 sits within 20 um of the south pins and stage
+2 within 20 um of the north pins, which leaves each side the 523 ps that the
+specification gives it inside the block. On R2 the ``isp_stages`` path group
+meets at SS with +172.3 ps. During scan shift both stages are part of the
 ``clk`` chains and the bus outputs carry shift data.
 
 
 Scan
 ----
 
+``scan_en`` is 0 in functional operation. When it is 1, every clock gate
+passes the clock, the SRAMs are disabled, and the flops form the 16 chains
+below. Each chain stays within one clock domain, so the block needs no
+lockup latches, and the test controller must shift each chain on its own
+clock. The scan flops drive the chain from their inverted output, so the
+data are inverted at every flop, and a chain of odd length delivers the
+inverse of what was shifted in. The lengths are those of R2's final netlist,
+traced from each ``scan_in`` port in ``spicebush_src_chains.txt``, which also
+gives every chain's flop order.
+
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 22 26 12 14 26
 
-   * - Pin
-     - Connection
-   * - ``scan_en``
-     - shift enable from the test controller, 0 in functional operation
-   * - ``scan_in[14:0]``, ``scan_out[14:0]``
-     - chains 0 to 14, shifted on ``clk``
-   * - ``scan_in[15]``, ``scan_out[15]``
-     - chain 15, shifted on ``pclk``
+   * - Chains
+     - Ports
+     - Clock
+     - Flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 13
+     - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - ``clk``
+     - 584
+     - same data
+   * - 14
+     - ``scan_in[14]``, ``scan_out[14]``
+     - ``clk``
+     - 585
+     - inverted
+   * - 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 397
+     - inverted
 
-Both clocks run at 200 MHz in shift. Each chain stays within one clock
-domain, so the block needs no lockup latches, and the test controller must
-shift each chain on its own clock. The chain list delivered with the netlist
-gives every chain's clock, length and flop order. The scan flops drive the
-chain from their inverted output, so the data are inverted at every flop, and
-a chain of odd length delivers the inverse of what was shifted in.
+The ``shift`` mode's SDC runs both clocks at 200 MHz (5,000 ps) with the
+same uncertainty as in ``func``. The scan ports and ``scan_en`` have 40% of
+the period outside the block (2,000 ps), with ``scan_en`` timed from
+``clk``. The constant 1 is held on the scan flops' scan-enable pins, not on
+the ``scan_en`` port, so the clock gates' test enables are timed from
+``scan_en``. The functional ports keep their functional external delays in
+shift mode, and the crossings between the clocks are bounded as in
+``func``. After scan the state is arbitrary, so both resets must be applied
+before functional operation.
+
+
+Two instances
+-------------
+
+Both instances are built from the same views and placed in R0, the
+orientation of the LEF. That keeps every port group on the edge that the
+requirements give it: pixel input and APB west, pixel output east, ISP input
+and fills south, ISP output north. A rotated instance would also put the M4
+pins of the west and east edges across their layer's direction, and a
+mirrored one would swap two edges and move the ISP corridor. Each instance
+obstructs M1 to M9 over its whole area, so no SoC route may cross it, and
+the ISP bus passes an instance only through its pins and registers.
+
+The two instances may share the SoC's ``clk`` and ``pclk``, and their resets
+may come from one source, provided that each instance sees its reset for
+the minimum length. Both instances have the same insertion delay, so the
+SoC's tree gives both ``clk`` pins the same latency (see `Clocks and
+resets`_). Joining a chain of one instance to a chain of the other, or to the
+SoC's own flops, crosses two clock trees and needs a lockup latch or a hold
+check at the top. For flat timing at the top, the netlist and the SPEF are
+read once for each instance, with ``read_spef -path`` naming the instance.
 
 
 Power
@@ -127,18 +398,6 @@ checked again. The drops of the SoC grid and of the block add up, so the
 SoC's own IR-drop limit must be shared out between the levels, and the grid
 that feeds the M9 pins must be budgeted for what is left after the block's
 share.
-
-
-Port timing
------------
-
-The external delays that the SoC must meet at every interface are given in
-the specification, section *Port budgets*. They assume a
-``BUFx2_ASAP7_75t_R`` driving every input and 5 fF on every output. Every
-stream ready and every APB output comes from a register inside the block, and
-every stream input is registered near its pins. The crossings between
-``clk`` and ``pclk`` are internal, so the SoC needs no crossing constraint of
-its own for this block.
 
 
 Software
