@@ -379,25 +379,38 @@ Power
 -----
 
 The block's VDD and VSS pins are vertical M9 straps, 1.6 um wide on a
-21.6 um pitch per rail. Inside the block signals use M1 to M7, and M8 and M9
-carry the power grid alone, so no SoC signal may cross the block. The
-block's static IR drop is held to 3% per rail with 2.0 mW assumed for each
-``fakeram_256x64`` and 0.6 mW for the ``fakeram_32x46``. It is computed with
-the SoC grid feeding each rail at eight points only, not along the whole
-straps:
+21.6 um pitch per rail, each VSS strap 2.4 um west of its VDD strap. Inside
+the block signals use M1 to M7, and M8 and M9 carry the power grid alone, so
+no SoC signal may cross the block. The block's static IR drop is held to 3%
+per rail with 2.0 mW assumed for each ``fakeram_256x64`` and 0.6 mW for the
+``fakeram_32x46``. Sign-off adds these figures to the SRAMs' own Liberty
+power, so in the workload of run S1 each bank draws about 4.6 mW and the
+delay memory about 3.2 mW.
 
-======  ==============================  ===========
-Rail    x of the strap (um)             y (um)
-======  ==============================  ===========
-VDD     28.16, 71.36, 114.56, 157.76    32 and 96
-VSS     47.36, 90.56, 133.76, 176.96    32 and 96
-======  ==============================  ===========
+The drop is computed with the SoC's bumps as ideal supplies. We assume that
+the SoC feeds each rail from a regular array of 16 um square pads on a
+43.2 um pitch in both directions, over the whole outline. That pitch is two
+pin pitches, so every pad lies over one M9 strap of its own rail. The VSS
+array is offset from the VDD array by 19.2 um in x and 21.6 um in y. A pad's
+current enters its strap at ten points, 1.6 um apart along the 16 um that
+the pad covers, because a single point per bump overstates the drop in the
+thin M9. The block's M8 straps lie on a 10.8 um pitch per rail, so a pad
+anywhere along a strap covers an M8 crossing of its rail. The pad centres
+are:
 
-An SoC grid that connects at fewer points, or farther apart, must be
-checked again. The drops of the SoC grid and of the block add up, so the
-SoC's own IR-drop limit must be shared out between the levels, and the grid
-that feeds the M9 pins must be budgeted for what is left after the block's
-share.
+======  ======================================  ==================
+Rail    x of the pad columns (um)               y of the rows (um)
+======  ======================================  ==================
+VDD     6.56, 49.76, 92.96, 136.16, 179.36      10.8, 54.0, 97.2
+VSS     25.76, 68.96, 112.16, 155.36, 198.56    32.4, 75.6, 118.8
+======  ======================================  ==================
+
+The pitch and the pad size are the block's assumptions and must be confirmed
+by the SoC. An SoC with a coarser pitch, smaller pads or pads that miss the
+straps must be checked again with its own bump positions. The drops of the
+SoC grid and of the block add up, so the SoC's own IR-drop limit must be
+shared out between the levels, and the bumps and package that feed the M9
+pins must be budgeted for what is left after the block's share.
 
 
 Software
