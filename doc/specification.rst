@@ -657,8 +657,12 @@ The logic is estimated at about 7,000 um2 (50,000 cells, of which about
    (7,000 + 5,686) / 0.53 = 23,940 um2, about 24,000 um2,
 
 and at 1.6:1 with the wide side horizontal it is sqrt(1.6 x 24,000) = 196 um
-wide and 122 um high. The first synthesis corrects these figures, and the
-outline is fixed at RTL freeze.
+wide and 122 um high. The first synthesis corrected these figures. Its scan
+netlist held 7,327 um2 of cells, which at 53% and 1.6:1 gives a core of
+198.18 x 123.93 um, and this outline was fixed at RTL freeze. The die adds
+eight rows (2.16 um) on every side for the pins and end caps, so it is
+202.50 x 128.25 um (25,970.6 um2). The floorplan script takes these figures
+as given, so a later RTL change cannot move the outline.
 
 The data flow runs west to east, and the ISP bus crosses south to north.
 
@@ -670,23 +674,23 @@ The data flow runs west to east, and the ISP bus crosses south to north.
      - x from the west core edge (um)
      - Contents
    * - West band
-     - 0 to 28
+     - 0 to 28.55
      - APB, configuration, pixel input, coordinate unit, footprint
    * - ISP corridor
-     - 28 to 54
+     - 28.55 to 55.06
      - stage 1 along the south edge, stage 2 along the north edge, 272
        vertical wires on M5 and M7
    * - West bank quad
-     - 54.00 to 97.44
+     - 55.06 to 98.50
      - banks 0 and 4 (MY), 1 and 5 (R0), 10 um pin channel
    * - Centre
-     - 97.44 to 127.56
+     - 98.50 to 129.25
      - scheduler, fill arbitration, gather window, filter input
    * - East bank quad
-     - 127.56 to 171.00
+     - 129.25 to 172.69
      - banks 2 and 6 (MY), 3 and 7 (R0), 10 um pin channel
    * - East band
-     - 171.00 to 196.00
+     - 172.69 to 198.18
      - filter, compositor, delay memory (R0), pixel output
 
 Each bank quad is two 16.72 um banks and a 10 um channel, 43.44 um in all
@@ -713,6 +717,13 @@ South       ``isp_in_*`` inside the ISP corridor, ``fill_*`` under the bank
             cluster
 North       ``isp_out_*`` inside the ISP corridor
 ==========  ==================================================================
+
+The south and north pins are spread evenly over their spans, alternately on
+M5 and M7, and each ``isp_out`` bit stands directly above the ``isp_in`` bit
+of the same index, so the bus crosses the block straight. The ISP pins are
+0.097 um apart and the fill pins 0.84 um. Packed one track apart, as the pin
+placer left them, they gave the worst routing hot spots of the first full
+layout (run record 06).
 
 Signals route on M1 to M7. The power grid uses M1 and M2 rails, straps on M5,
 M6 and M7, and M8 and M9 for power alone, with the block's supply pins on M9.

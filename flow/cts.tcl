@@ -35,6 +35,119 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
+# Leaf splits
+# Each gather quad's 64 flops spread over up to 80 x 51 um with their data.
+# The tree under its gate is not clustered, and it left leaf nets of 40 x
+# 30 um with 69 clock pins over 60 ps at SS (worst 91.5 ps). Buffering the
+# long wires instead (repair_clock_nets at 15 um) unbalanced the tree, to
+# -205 ps of hold. Here a leaf whose sinks span more than 20 um is split at
+# the median of its longer side, again and again, and each part gets a copy
+# of the leaf buffer at the centre of its sinks, driven from the same net, so
+# that every sink keeps the same number of buffers above it. A leaf buffer
+# left more than 10 um from the centre of its sinks is moved there: the tree
+# builder leaves it at its branch point, up to 35 um from a compact cluster.
+set split_span [expr {20 * [$block getDbUnitsPerMicron]}]
+proc sink_span {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+proc split_sinks {sinks} {
+  global split_span
+  lassign [sink_span $sinks] dx dy
+  if {[llength $sinks] < 4 || ($dx <= $split_span && $dy <= $split_span)} {
+    return [list $sinks]
+  }
+  set keyed {}
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    lappend keyed [list [expr {$dx >= $dy ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set low {}
+  set high {}
+  foreach pair [lrange $keyed 0 [expr {$half - 1}]] { lappend low [lindex $pair 1] }
+  foreach pair [lrange $keyed $half end] { lappend high [lindex $pair 1] }
+  return [concat [split_sinks $low] [split_sinks $high]]
+}
+proc sink_centre {sinks} {
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isClocked] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    } else {
+      set sinks {}
+      break
+    }
+  }
+  if {$driver ne "" && [llength $sinks] > 0
+      && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend leaves $driver $sinks
+  }
+}
+set split_nets 0
+set split_buffers 0
+set moved 0
+foreach {driver sinks} $leaves {
+  set parts [split_sinks $sinks]
+  set buffer [$driver getInst]
+  if {[llength $parts] < 2} {
+    lassign [sink_centre $sinks] x y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > $split_span / 2} {
+      $buffer setLocation $x $y
+      incr moved
+    }
+    continue
+  }
+  set master [$buffer getMaster]
+  set input [[$buffer findITerm A] getNet]
+  set net [$driver getNet]
+  lassign [sink_centre [lindex $parts 0]] x y
+  $buffer setLocation $x $y
+  foreach part [lrange $parts 1 end] {
+    set copy [odb::dbInst_create $block $master clkbuf_split_$split_buffers]
+    set copy_net [odb::dbNet_create $block clknet_split_$split_buffers]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [sink_centre $part] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr split_buffers
+  }
+  incr split_nets
+}
+puts "cts: $split_nets leaf nets split with $split_buffers buffer copies, $moved leaf buffers moved to their sinks"
+
 # Register leaves of a clock net, found through the tree's buffers and not
 # through clock gates, as {driver net} pairs
 proc register_leaves {root} {
@@ -158,7 +271,13 @@ foreach pin [sta::all_registers -clock_pins] {
     set worst_pin $pin
   }
 }
-puts [format "cts: worst clock slew %.1f ps at %s" $worst [get_full_name $worst_pin]]
+set over 0
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 60.0} {
+    incr over
+  }
+}
+puts [format "cts: worst clock slew %.1f ps at %s, %d clock pins over 60 ps" $worst [get_full_name $worst_pin] $over]
 report_slews -scenes slow $worst_pin
 report_design_area
 

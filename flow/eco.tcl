@@ -48,9 +48,11 @@ if {$setup >= 0 && $hold >= $hold_margin && $slews == 0 && $capacitances == 0 &&
 # routed parasitics read above, and only the nets whose pins changed are
 # routed again. A full reroute of every signal net takes as long as the
 # routing stage itself (over two hours on 8 threads for this design).
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.2
+# The layer adjustments are those of the global-route stage.
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.2
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 

@@ -175,12 +175,60 @@ set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$mid + 10}] [expr 
   -pin_names [ports_matching {scan_* clk rst_n}]
 set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$mid - 10}] [expr {$mid + 10}]] \
   -pin_names [ports_matching {pix_out_*}]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $corridor_west $corridor_east] \
-  -pin_names [ports_matching {isp_in_*}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $corridor_west $corridor_east] \
-  -pin_names [ports_matching {isp_out_*}]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $cluster_west $cluster_east] \
-  -pin_names [ports_matching {fill_*}]
+# South and north pin fields
+# The ISP bus and the fill port are placed by hand, evenly over their whole
+# span, with alternate pins on M5 and M7. Left to place_pins they were packed
+# one track apart (272 ISP pins in 15 um, 140 fill pins in 13 um), and the
+# port and hold buffers packed behind them made the worst detailed-routing
+# hot spots of the first full route. isp_out bit i stands over isp_in bit i,
+# so each bit crosses the corridor straight.
+proc bus_names {buses} {
+  set names {}
+  foreach {bus width} $buses {
+    if {$width == 0} {
+      lappend names $bus
+    } else {
+      for {set bit 0} {$bit < $width} {incr bit} {
+        lappend names "$bus\[$bit\]"
+      }
+    }
+  }
+  return $names
+}
+
+proc spread_pins {names edge x_start x_end} {
+  global die_height
+  set block [ord::get_db_block]
+  # layer: track offset, track pitch, pin width, pin depth into the die (um)
+  set layers {M5 {0.012 0.048 0.024 0.084} M7 {0.016 0.064 0.032 0.069}}
+  set count [llength $names]
+  set step [expr {($x_end - $x_start) / double($count)}]
+  set index 0
+  foreach name $names {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "floorplan: no port $name"
+    }
+    set layer [expr {$index % 2 == 0 ? "M5" : "M7"}]
+    lassign [dict get $layers $layer] offset pitch width depth
+    set x [expr {$x_start + ($index + 0.5) * $step}]
+    set x [expr {$offset + $pitch * round(($x - $offset) / $pitch)}]
+    set y [expr {$edge eq "bottom" ? $depth / 2 : $die_height - $depth / 2}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $depth]
+    incr index
+  }
+  puts [format "floorplan: %d pins on the %s edge from %.2f to %.2f um, %.3f um apart" \
+    $count $edge $x_start $x_end $step]
+}
+
+spread_pins [bus_names {isp_in_data 256 isp_in_side 16}] bottom $corridor_west $corridor_east
+spread_pins [bus_names {isp_out_data 256 isp_out_side 16}] top $corridor_west $corridor_east
+spread_pins [bus_names {fill_tdata 128 fill_tuser 10 fill_tvalid 0 fill_tready 0}] bottom \
+  $cluster_west $cluster_east
+foreach {pattern count} {isp_in_* 272 isp_out_* 272 fill_* 140} {
+  if {[llength [ports_matching $pattern]] != $count} {
+    error "floorplan: $pattern has [llength [ports_matching $pattern]] ports, the pin plan $count"
+  }
+}
 
 place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
 

@@ -21,12 +21,17 @@ proc report_slack {tag} {
 
 # Global route
 # At M2 0.5 and M3 0.4 the pin-access layers lost half their tracks, and the
-# global route of the full design was still in its overflow iterations after
-# 30 of 50. With the adjustments below it ended with no overflow at 43% use on
-# M2, 39% on M3 and under 31% above.
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.2
+# global route of the first full pass was still in its overflow iterations
+# after 30 of 50. At M2 0.3 and M3 0.25 it ended with no overflow at 44% use
+# on M2 and 40% on M3, but the detailed router could not fit what it had
+# been promised beside the cells' pins (21,765 violations after its first
+# iteration). The congestion report's one overfull tile and 43% of the
+# detailed violations lay in the south pin fields, which are now spread out
+# (run record 06), so the adjustments go back up part way.
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.2
 # The tree was built for M5 wires, so it keeps off the resistive M2 and M3.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/5_1_congestion.rpt -verbose

@@ -26,7 +26,10 @@ foreach row [$block getRows] {
 set density [expr {min(0.9, $cell_area / $row_area + 0.15)}]
 puts [format "place: cells %.1f um2 in %.1f um2 of rows, density target %.2f" $cell_area $row_area $density]
 
-global_placement -timing_driven -routability_driven -skip_io -density $density
+# Each cell counts one site wider on both sides, so that the legalizer's
+# padding (flow/setup.tcl) finds room where global placement put the cell.
+global_placement -timing_driven -routability_driven -skip_io -density $density \
+  -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
 report_worst_slack -max
