@@ -145,6 +145,17 @@ The table gives the covering test or run of each row, not its result.
        on a copy one flop later, and ready returns one edge after that copy
        falls.
      - ``reset_core``, ``reset_apb`` and ``reset_both``
+   * - T1
+     - The outline was fixed at RTL freeze at a die of 202.50 x 128.25 um (core 198.18 x
+       123.93 um), and the sign-off limits hold that die area, but the *Floorplan* section gave
+       only the estimate of 196 x 122 um. Its region table put the ISP corridor at 28 to 54 um,
+       while the flow derives 28.55 to 55.06 um from the fixed core, so the last 11 ISP pins lay
+       over the table's west bank quad.
+     - low
+     - The *Floorplan* section gives the fixed core and die once, and the region table is
+       recomputed from them.
+     - the die-area goal of the sign-off limits, and the placed-design check in CI (pin sides,
+       widened die)
 
 The first review also recomputed the outline from the area estimate, the pin
 counts per edge against the layer pitches, the ISP corridor's tracks and its
@@ -152,6 +163,18 @@ stage-to-stage path, the port budget arithmetic, the SRAM figures and the
 scan chain lengths, and found that they close. It put the worst fill case
 at 8/9 (88.9%). Counted per bank the bound is 7/8 (87.5%), which the
 ``fill_double_banks`` run confirms at 87.3%, still above the 85% goal.
+
+The changes after RTL freeze were reviewed in the same way: the twelve copies
+of the depth reference, one for each gathered quad, the frozen outline, the
+hand-placed south and north pins, the placement padding and the routing layer
+adjustments. The copies were worked through reset, scan shift, clock gating,
+an APPLY and quads outside the window, and the pin plan was checked against
+the track pitches, the ISP stage distance and the fill port budget. Only the
+outline's missing figures gave a failing case (T1). Two weaknesses were noted
+without a failing case. Mutants that change which copy a texel reads cannot be
+told apart by any test, since the copies are equal. The fill beat register's
+gated group now follows its pins over 118 um, so its clock slew and skew are
+read in the clock-tree reports.
 
 
 Limits
