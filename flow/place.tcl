@@ -28,7 +28,10 @@ puts [format "place: cells %.1f um2 in %.1f um2 of rows, density target %.2f" $c
 
 # Each cell counts one site wider on both sides, so that the legalizer's
 # padding (flow/setup.tcl) finds room where global placement put the cell.
-global_placement -timing_driven -routability_driven -skip_io -density $density \
+# The pins are placed in the floorplan, so their nets count here. With
+# -skip_io both ISP register stages drifted to the north centre, and all 544
+# of their pin nets crossed the bank cluster.
+global_placement -timing_driven -routability_driven -density $density \
   -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement

@@ -30,7 +30,8 @@ if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
   puts "route: detailed routing ends after iteration $::env(ROUTE_END_ITER)"
 }
-detailed_route -output_drc $flow_dir/5_route_drc.rpt -verbose 1 {*}$route_args
+# A report after every iteration shows where the router stands while it runs.
+detailed_route -output_drc $flow_dir/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
 
 # ASAP7 has no antenna rules, so this is expected to find nothing.
 set antennas [check_antennas -report_file $flow_dir/5_route_antennas.rpt]
