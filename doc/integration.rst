@@ -299,7 +299,9 @@ stages have no enable and no reset, so the bus is never held by either of
 the block's resets, and their contents are undefined for the first two
 cycles after power-up. Stage 1 sits within 20 um of the south pins and stage
 2 within 20 um of the north pins, which leaves each side the 523 ps that the
-specification gives it inside the block. On R2 the ``isp_stages`` path group
+specification gives it inside the block. On R4 every stage flop lies within
+7 um of its pins' edge, a few of them up to 6 um east or west of the
+corridor. On R2 the ``isp_stages`` path group
 meets at SS with +172.3 ps. During scan shift both stages are part of the
 ``clk`` chains and the bus outputs carry shift data.
 
