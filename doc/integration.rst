@@ -7,9 +7,9 @@ own pixel streams, fill stream, APB port and scan ports, and each passes one
 ISP frame bus through from its south edge to its north edge.
 
 Every figure below that comes from the layout was measured on routed layout
-R2 (flow of commit ``ca9ea2b``, recorded in commit ``586ac21``), the one
-routed layout so far. It is not signed off, and the figures will be replaced
-after the closure run.
+R4 (flow of commit ``93e24c9``), whose detailed route was ended after two of
+the router's iterations. It is not signed off, and the figures will be
+replaced after the closure run.
 
 
 Hand-off views
@@ -75,7 +75,7 @@ Estimates
 
 The SRAMs have a typical-only view, which the constraints derate by 10%.
 In the functional models no port arc passes through an SRAM, because every
-port reaches a register first. The model sessions on R2 found no path from
+port reaches a register first. The model sessions on R2 and R4 found no path from
 an input through an SRAM's data pins, and none from an SRAM's outputs to an
 output. In the shift models, ``scan_en`` reaches the chip enable of every
 SRAM, which it holds low during shift, so its setup and hold arcs rest on
@@ -161,10 +161,7 @@ east edge lie anywhere within its range.
      - ``clk``
      - 2,000 in ``shift``, held at 0 in ``func``
 
-The views of R2 still carry an earlier pin placement, with the ISP pins
-packed between x 47.6 and 57.2 um and the fill pins between x 96.8 and
-105.7 um on M7 only. The closure run replaces them with the placement in the
-table.
+R4's views carry the pin placement in the table.
 
 The port delays count from the mean clock arrival at the block's registers,
 not from the ``clk`` pin, so the SoC's registers on these interfaces must be
@@ -198,7 +195,7 @@ Clocks and resets
 The insertion delays below are the latency of the rising edge from the clock
 pin to the flops' clock pins, taken midway between the early and the late
 arrival so that the 5% derate counts once. The skew is the spread of those
-latencies. They were measured by ``flow/timing_model.tcl`` on R2's final
+latencies. They were measured by ``flow/timing_model.tcl`` on R4's final
 database and its extracted parasitics, in the functional mode (the shift
 mode gives the same figures).
 
@@ -214,33 +211,33 @@ mode gives the same figures).
      - Liberty tree arcs, min / max (ps)
    * - ``clk``
      - SS
-     - 8,761
-     - 320.9 / 384.9 / 473.9
-     - 153.0
-     - 315.2 / 481.7
+     - 8,959
+     - 313.1 / 379.8 / 433.5
+     - 120.5
+     - 306.0 / 482.2
    * - ``clk``
      - FF
-     - 8,761
-     - 199.8 / 238.8 / 318.7
-     - 118.9
-     - 196.6 / 323.3
+     - 8,959
+     - 189.8 / 231.4 / 264.6
+     - 74.8
+     - 186.4 / 280.3
    * - ``pclk``
      - SS
      - 397
-     - 171.2 / 185.0 / 196.6
-     - 25.4
-     - 168.8 / 201.0
+     - 151.9 / 156.9 / 167.6
+     - 15.7
+     - 147.6 / 198.4
    * - ``pclk``
      - FF
      - 397
-     - 109.3 / 117.9 / 124.7
-     - 15.4
-     - 107.9 / 127.0
+     - 91.4 / 94.9 / 102.7
+     - 11.3
+     - 89.3 / 107.4
 
-The nine SRAM clock pins sit on the ``clk`` register tree at 395.7 to
-421.4 ps at SS and 245.4 to 261.5 ps at FF. The latest flops are those of
+The nine SRAM clock pins sit on the ``clk`` register tree at 399.2 to
+432.1 ps at SS and 239.9 to 265.9 ps at FF. The latest flops are those of
 the gather slots behind their clock gates. The SoC's tree must therefore
-reach each instance's ``clk`` pin about 385 ps (SS) before it reaches the
+reach each instance's ``clk`` pin about 380 ps (SS) before it reaches the
 SoC's own registers on the block's ports. The Liberty's tree arcs give the
 top's timing the same figure.
 
@@ -301,8 +298,7 @@ cycles after power-up. Stage 1 sits within 20 um of the south pins and stage
 2 within 20 um of the north pins, which leaves each side the 523 ps that the
 specification gives it inside the block. On R4 every stage flop lies within
 7 um of its pins' edge, a few of them up to 6 um east or west of the
-corridor. On R2 the ``isp_stages`` path group
-meets at SS with +172.3 ps. During scan shift both stages are part of the
+corridor. During scan shift both stages are part of the
 ``clk`` chains and the bus outputs carry shift data.
 
 
@@ -315,7 +311,7 @@ below. Each chain stays within one clock domain, so the block needs no
 lockup latches, and the test controller must shift each chain on its own
 clock. The scan flops drive the chain from their inverted output, so the
 data are inverted at every flop, and a chain of odd length delivers the
-inverse of what was shifted in. The lengths are those of R2's final netlist,
+inverse of what was shifted in. The lengths are those of R4's final netlist,
 traced from each ``scan_in`` port in ``spicebush_src_chains.txt``, which also
 gives every chain's flop order.
 
@@ -328,15 +324,15 @@ gives every chain's flop order.
      - Clock
      - Flops each
      - ``scan_out`` against ``scan_in``
-   * - 0 to 13
-     - ``scan_in[13:0]``, ``scan_out[13:0]``
+   * - 3, 7, 11 and 14
+     - ``scan_in[n]``, ``scan_out[n]``
      - ``clk``
-     - 584
+     - 598
      - same data
-   * - 14
-     - ``scan_in[14]``, ``scan_out[14]``
+   * - the other 11 of 0 to 14
+     - ``scan_in[n]``, ``scan_out[n]``
      - ``clk``
-     - 585
+     - 597
      - inverted
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``

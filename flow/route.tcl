@@ -30,7 +30,8 @@ if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
   puts "route: detailed routing ends after iteration $::env(ROUTE_END_ITER)"
 }
-# A report after every iteration shows where the router stands while it runs.
+# -drc_report_iter_step asks for a report after each iteration; in R4 the
+# router wrote none before its end.
 detailed_route -output_drc $flow_dir/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
 
 # ASAP7 has no antenna rules, so this is expected to find nothing.

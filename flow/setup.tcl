@@ -41,9 +41,9 @@ proc apply_settings {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
   # One free site on the right of every cell for pin access. The first full
-  # route left 4,032 violations after two iterations, three quarters of them
-  # M2 to M4 end-of-line and spacing faults among abutting cells' pins, while
-  # placement packed 5 um bins to 60 to 80% with no padding.
+  # route left 4,032 violations after two iterations, two thirds of them M2
+  # to M4 end-of-line and spacing faults at the cells' pins, while placement
+  # had filled 5 um bins to 55 to 80% with no padding (run record 06).
   set_placement_padding -global -left 0 -right 1
 
   # Signals stay on M1 to M7. M8 and M9 carry power alone.

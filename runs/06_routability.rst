@@ -207,3 +207,81 @@ its edge.
 
 R4's worst placement path is ``scan_en`` into the fill write address, which the tree stage's repair
 closed.
+
+Detailed route of R4, and the whole sign-off run
+------------------------------------------------
+
+R4's detailed route ran on 14 threads with ``ROUTE_END_ITER=1``, since a run to the end could
+not have been signed off in the session's time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - R1 (8 threads)
+     - R3 (14 threads)
+     - R4 (14 threads)
+   * - 0
+     - 21,765
+     - 16,189 (31 min)
+     - 15,744 (32 min)
+   * - 1
+     - 4,032
+     - about 4,400 at 90%, stopped
+     - 1,934 (44 min)
+
+The first iterations of R3 and R4 counted nearly the same violations at every tenth of the die
+(3,836 and 3,820 at 40%, 7,107 and 7,103 at 60%, 9,519 and 9,520 at 80%), although the ISP
+stages had moved, so most of what the first iteration finds lies at things that the placement
+change left in place: cells' pin access, the power grid's via stacks, the macros' pins. The
+second iteration is where R4 gains: without the ISP wires across the cluster it repaired twice
+as many. Of R4's 1,934, 998 lie away from the power straps, the macros and the pin bands, 467 at
+an M5 strap or naming VDD or VSS, 311 in the south and north pin bands and 158 within 3 um of a
+macro. The densest field is now the ISP stage-1 flops with their port and hold buffers behind
+the south pins, 575 markers at x 20 to 60 um and y 0 to 20 um (``06_r4_violations.png``).
+
+.. image:: 06_r4_violations.png
+
+On the extracted routes R4 read +29.7 ps of setup at SS and +3.2 ps of hold at FF, with both
+corners in one session. The ECO stage was skipped (``ECO_SKIP=1``), and ``make views`` wrote the
+final database, the GDS and the hand-off views.
+
+S2 is ``signoff run signoff/spicebush_src.toml --record -j 12`` on R4, from the ``r4`` worktree
+of commit ``93e24c9`` (so its lock check found no lock to compare, and reads N/A). It ended in
+21 minutes with SIGNOFF FAIL: 21 checks passed, ``slack`` and ``electrical`` failed, and
+``routing``, ``drc``, ``lvs`` and ``clocks`` failed under S1's pending rows. Against S1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S1 on R2
+     - S2 on R4
+   * - setup, func SS
+     - -19.9 ps
+     - +80.2 ps
+   * - hold, func SS / TT / FF
+     - +11.6 / -14.0 / -27.4 ps
+     - -2.1 / +3.5 / -1.6 ps, one port path each
+   * - clock-pin slew at TT
+     - 251.2 ps, 154 pins over 60
+     - 61.8 ps, 8 pins over 60
+   * - slew violations
+     - 29
+     - 0
+   * - IR drop, worst rail
+     - 11.6% (eight feed points)
+     - 1.75% (SoC bump model, M8 at 10.8 um)
+   * - router violations, shorts
+     - 3,352, 428
+     - 1,424, 159
+   * - kit deck DRC, LVS shorts
+     - 190, 233
+     - 89, 100
+   * - power on the workload
+     - 55.7 mW
+     - 54.7 mW
+
+The two S1 rows that nothing fails under any more (setup at SS and slew) were removed, and the
+others were rewritten with S2's figures. S3 is the same run again, with that list, from
+``/work/main``.

@@ -188,3 +188,43 @@ named.
      - 3,352 router, 190 deck
      - 8,487
      - 05_first_full_route.rst
+   * - P7, C5
+     - 5c76426
+     - placement and clock tree with spread south pins, padding, reference copies, leaf splits
+     - +170.4 (P7), +43.8 (C5)
+     - 0
+     - +9.0 (P7), +8.1 (C5)
+     - not run
+     - not run
+     - 
+     - 06_routability.rst
+   * - R3
+     - 5c76426
+     - global route (no overflow), detailed route stopped in iteration 1
+     - +23.0 (global routes)
+     - 0
+     - +9.9
+     - 0
+     - 16,189 after iteration 0
+     - 
+     - 06_routability.rst
+   * - R4
+     - 93e24c9
+     - R3 with the pins' nets in placement; detailed route ended after iteration 1, ECO skipped, GDS and views
+     - +29.7
+     - 0
+     - +3.2
+     - 0
+     - 1,934
+     - 8,471
+     - 06_routability.rst
+   * - S2
+     - 93e24c9
+     - whole sign-off run on R4's layout, both modes, SS/TT/FF
+     - +80.2
+     - 0
+     - -1.6 at FF, -2.1 at SS (1 endpoint each)
+     - 
+     - 1,424 router, 89 deck
+     - 8,471
+     - 06_routability.rst

@@ -10,100 +10,91 @@ bus crosses it from south to north through two register stages.
 
 ![Layout](doc/layout.png)
 
-The picture, drawn by `scripts/layout_picture.py` with `hide=M4,M5,M6,M7,M8,M9,V3,V4,V5,V6,V7,V8`,
-is run R2's routed layout (final DEF of flow commit ca9ea2b) with M4 and above hidden, so that the
-macros show: the eight banks in two groups of four with the delay memory at the east edge, and the
-cells and their M2 and M3 wiring around them.
+The picture, drawn by `scripts/floorplan_map.py` from a dump of run R4's routed database
+(`scripts/floorplan_dump.tcl`), shows where the units sit: the eight banks in two quads of four
+with the delay memory at the east edge, the scheduler (orange) in the centre between the quads,
+the gather slots (blue) along the south and west, the filter (violet), the compositor (pink) in
+the north-east, the coordinate unit (teal) in the west, and both ISP register stages (green) at
+their pins inside the ISP corridor, whose edges are dashed.
 
 ## Targets and results
 
-Figures come from the runs named in [runs/](runs/README.rst): RTL of commit 9e45d3e (unchanged
-since), flow of commit ca9ea2b (run R2; P6, C4 and R1 at 81877ba). The routed layout is a first pass: its detailed route was ended after
-two of the router's iterations with 4,032 DRC violations left, and the ECO stage was skipped, so
-timing is on extracted wires of a layout that is not clean. Run S1 is `signoff run
-signoff/spicebush_src.toml --record` on that layout (19.5 minutes on 12 cores). The stages after
-the global route were run by the recipes that `make signoff ROUTE_THREADS=14 ROUTE_END_ITER=1
-ECO_SKIP=1 SIGNOFF_FLAGS=--record` runs; the global route came from the routing stage before it
-was split in two (the same commands). S1's figures are in runs/signoff.csv.
+Figures come from the runs named in [runs/](runs/README.rst). The layout figures are run R4 (flow
+of commit 93e24c9, the RTL of commit 3542822 with the reference copies) and the whole sign-off
+run S2 on it. R4 is a second pass, and its layout is not clean: its detailed route was ended after
+two of the router's iterations (`ROUTE_END_ITER=1`, 84 minutes on 14 threads) with 1,934
+violations left, and the ECO stage was skipped (`ECO_SKIP=1`), so timing is on extracted wires of
+a layout that is not clean. The stages were run by `make views BUILD=... THREADS=8
+ROUTE_THREADS=14 ROUTE_END_ITER=1 ECO_SKIP=1`, and S2 is `signoff run
+signoff/spicebush_src.toml --record -j 12` on its final database. S2's figures are in
+runs/signoff.csv. Since 93e24c9 only comments of the flow have changed (in `flow/setup.tcl` and
+`flow/route.tcl`), with the documents, the pending list and the run records.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), setup | 1,111 ps, slack >= 0 | -19.9 ps (TNS -36.3 ps), extracted, both corners in one session | R2, `flow/route.tcl` report |
-| hold at FF | slack >= 0 | -27.4 ps (TNS -179.4 ps), same | R2 |
-| scheduler loop group at SS, no exception | slack >= 0 | +48.7 ps | R2 |
-| ISP stages group at SS, no exception | slack >= 0 | +172.3 ps | R2 |
+| core clock at SS (0.63 V, 100 C), setup | 1,111 ps, slack >= 0 | +80.2 ps (sign-off, extracted; the flow read +29.7 ps with both corners in one session) | S2 on R4 |
+| sign-off setup, func SS / TT / FF | >= 0 | +80.2 / +174.7 / +222.0 ps; shift mode +381.8 ps at SS | S2 |
+| sign-off hold, func SS / TT / FF | >= 0 | -2.1 / +3.5 / -1.6 ps, one port path each (`scan_in[3]`, `scan_in[5]` into SI pins); the same in shift mode | S2 |
+| scheduler loop group and ISP stages group at SS, no exception | slack >= 0 | sched_loop +229.5 ps, isp_stages +161.7 ps (func SDC, extracted, no exception touches either) | `make own-checks` on R4 |
 | throughput without fills | >= 99.9% | 100.00% | `sustained`, signoff bench |
 | throughput with a fill beat every 8 cycles | >= 85% | 100.00% (worst case 87.3%) | `workload`, `fill_double_banks` |
-| cells | about 50,000 | 59,623 routed, 52,448 at placement (synthesis 49,976) | R2 (own check `slvt_share`), P6 |
-| SLVT share of cells | <= 32% | 15.2% (own check `slvt_share`) | R2 |
-| outline | 1.6:1 at 53% starting utilization | core 198.2 x 123.9 um (1.60:1); 54.6% after placement repair, 58% routed | floorplan, P6, R2 |
-| signal layers | M1 to M7, M8 and M9 for power | as set | flow settings |
-| DRC (router) | clean | 4,032 violations by the router's count (3,352 in S1's routing check), mostly M2 and M3 spacing, end-of-line and shorts | R2, S1 |
-| slew at Liberty's 320 ps | no violation | 29 pins over, up to 431 ps | R2 |
-| whole sign-off run, both modes, SS/TT/FF, extracted | SIGNOFF PASS | **SIGNOFF FAIL**; every failed item is now a row of signoff/pending, not yet read back by a second run; 21 checks pass, 7 fail: routing, drc, lvs, slack, clocks, electrical, ir | S1 |
-| sign-off setup, func SS / TT / FF | >= 0 | -19.9 / +164.2 / +223.9 ps; shift mode +429.2 ps at SS | S1 |
-| sign-off hold, func SS / TT / FF | >= 0 | +11.6 / -14.0 / -27.4 ps (the same in shift mode) | S1 |
-| clock-pin slew at TT (kit limit) | <= 60 ps | 251.2 ps, 154 of 9,158 register clock pins over | S1 |
-| clock latency, skew, port skew | registers on port paths near the mean | 404.5 ps, 153.0 ps, 44.6 ps (passes) | S1 |
-| power on the `workload` run (TT) | reported | 55.7 mW (SRAMs 40.0, clock 3.2, leakage 1.3) | S1 |
-| IR drop, static, eight feed points a rail | <= 3% per rail | VDD 11.6% (81.4 mV), VSS 8.5%, worst at the delay memory | S1 |
-| DRC (kit deck on the GDS) | clean | 190 violations | S1 |
-| LVS (metal traced to cell pins) | clean | 233 shorts | S1 |
-| equivalence, RTL match, gate-level bench, crossings, structure | pass | pass (rtl: 114 of 28,948 points on random cycles) | S1 |
-| own checks on the final database | pass | scan flush (16 chains), reset X, path groups, SLVT share, outline: pass; clock slew: no -clock_path limit set | `make own-checks` on R2 |
+| cells | about 50,000 | 50,930 synthesized, 52,476 at placement, 59,894 routed | S2, R4 |
+| SLVT share of cells | <= 32% | 13.4% at placement | R4 |
+| outline | 1.6:1 at 53% starting utilization, frozen | die 202.50 x 128.25 um (25,970.6 um2, goal met), core 198.18 x 123.93 um; 58.2% utilization routed | S2 |
+| signal layers | M1 to M7, M8 and M9 for power | as set; M8 straps now on 10.8 um per rail | flow settings |
+| router violations | none | 1,424 and 159 shorts (the router's own count 1,934 after two iterations) | S2, R4 |
+| clock-pin slew at TT (kit limit) | <= 60 ps | 61.8 ps, 8 of 9,356 clock pins over (S1: 251.2 ps, 154 pins) | S2 |
+| clock latency, skew, port skew | registers on port paths near the mean | 389.2 ps, 120.5 ps, 49.8 ps (passes) | S2 |
+| slew, capacitance at Liberty's and the SDC's limits | no violation | none (S1: 29 pins) | S2 |
+| power on the `workload` run (TT) | reported | 54.7 mW (SRAMs 40.2, clock 3.3, leakage 1.3) | S2 |
+| IR drop, static, SoC bump model (integration notes) | <= 3% per rail | 1.75% (12.3 mV), worst rail | S2 |
+| DRC (kit deck on the GDS) | clean | 89 violations, all at the ISP stage-1 flops (x 29 to 47 um, y 3 to 22 um) | S2 |
+| LVS (metal traced to cell pins) | clean | 100 shorts | S2 |
+| equivalence, RTL match, gate-level bench, crossings, structure, coverage, mutants | pass | pass | S2 |
+| whole sign-off run, both modes, SS/TT/FF, extracted | SIGNOFF PASS | S3_VERDICT | S3 |
+| own checks on the final database | pass | scan flush (16 chains), reset X, path groups, SLVT share (12.3% of 59,894 routed cells), outline: pass; clock slew: no -clock_path limit set, worst register clock pin 67.0 ps at SS | `make own-checks` on R4 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the review table, the RTL at full size with
-GATHER_DEPTH 5, the self-checking testbench (all twelve runs pass in `signoff run --only
-lock,design,bench`), coverage (in CI), and mutants (28 of 30 and 20 of 20 caught; the two survivors
-and why no port can show them are in [runs/03](runs/03_bench_coverage_mutants.rst)), the
-constraints by mode, and the flow through placement with port buffers, scan stitching and repair
-at both corners, the clock tree, global routing with its repair, a first detailed route, GDS, and
-one whole sign-off run in both modes (S1, failed, every miss in signoff/pending), and the hand-off
-views, written by `make write-views` from R2's final database in 10.5 minutes on 3 threads. Placement meets setup at SS
-and hold at FF, `signoff run --early` passes on the placed database, and on the clock-tree
-database `signoff run --only size,equiv,rtl,structure,crossings,gatesim,macros,grid` passes once
-the reserved port bits and the constant row-tag flops are listed in the configuration.
+Closed: the specification and interface documents, the review table (with the review of the
+post-freeze changes), the RTL at full size with GATHER_DEPTH 5 and the reference copies, the
+self-checking testbench, coverage and mutants (in CI), the constraints by mode, the flow from RTL
+to GDS with its hand-off views (`make views`), the frozen outline (die 202.50 x 128.25 um,
+checked by `make check-placed` and by the die-area goal), and the causes found for the first
+full route's trouble (run record 06): the packed south pin fields, no cell padding, and
+placement with `-skip_io`, which left both ISP stages in the north centre with all their wires
+across the bank cluster. With those fixed, the router's count after its second iteration fell
+from 4,032 (R1) to 1,934 (R4), placement and routing meet setup at SS and hold at FF, the tree
+meets the clock-pin slew limit with no pin over 60 ps at SS, and the static IR drop with the
+SoC bump model of the integration notes is 1.75% on the worst rail, against 3%.
 
-Open, in this order:
+Open, in this order (each a row of signoff/pending with its figure):
 
-- Detailed routing does not converge in a session's time. On 8 threads the router ran three of its
-  iterations in 2 hours 40 minutes and still had 2,787 violations (run R1, stopped); R2 ended it
-  after two iterations on 14 threads with 4,032 left. Most are spacing, end-of-line and shorts on
-  M2 and M3 around cell pins. Next: route to the end from `5_1_global_route.odb` on 14 threads, and
-  read where the violations lie before changing the global route's M2 and M3 adjustments.
-- The ECO stage has not run on the full design. Its incremental form (repair in incremental
-  global-route mode, a delay cell for each register pin still under the 10 ps hold margin, only
-  the touched nets routed again) ran on the 30,000-cell test design only. R2 leaves -19.9 ps of
-  setup at SS on the depth compare (`u_gather.flt_reference` to `u_filter.compare_lit`), -27.4 ps
-  of hold at FF on scan links inside gated clock groups, and 29 slew violations.
-- The gated clock groups: inside one gather slot's group, capture clocks arrive up to 96 ps after
-  launch clocks at FF on the routed wires, which the tree builder's balancing does not see. The
-  hold fixes for it cost buffers on the scan links.
-- The whole sign-off run S1 failed, with every failed item in signoff/pending: the router's
-  3,352 violations and 428 shorts, 190 DRC violations and 233 LVS shorts (VDD to VSS among them),
-  all from the unfinished routing; setup -19.9 ps at SS and hold -27.4 ps at FF; 29 slew
-  violations; clock-pin slew of 251 ps at TT on 154 pins of gated groups; and static IR drop of
-  11.6% on VDD and 8.5% on VSS, worst at the delay memory at the east edge, beyond the feed points'
-  x range. The IR drop is not a routing matter: the grid over the delay memory, or the feed points
-  that the integration notes assume, need work. S1's pending list has not yet been read back by a
-  second run, so the OPEN verdict it should give is not shown.
+- Detailed routing has not been run to its end on the fixed floorplan. R4's router was ended after
+  two iterations (1,934 violations; S2 counts 1,424 and 159 shorts), so the kit's deck finds 89
+  violations and LVS 100 shorts. The densest field left is the ISP stage-1 flops with their port
+  and hold buffers behind the south pins (the picture in run record 06). The M2-to-M5 via stacks
+  of the power grid take part in about a quarter of the violations. Next: route R4 to the end from
+  its global route, starting early in a session on 14 threads (about 85 minutes for the first two
+  iterations), and give the stage-1 field more room if it stays the worst.
+- Hold at sign-off misses by 2.1 ps at SS and 1.6 ps at FF on one port path each (`scan_in` into
+  an SI pin), where the flow's two-corner session read +3.2 ps. The ECO stage, which repairs hold
+  with a 10 ps margin on the routed database, was skipped in R4; it has still only run on a
+  smaller test design.
+- Clock-pin slew at TT is 61.8 ps on 8 of 9,356 pins (60 allowed). The tree met 54.6 ps at SS on
+  placement parasitics; on R4's extracted wires the own script reads 67.0 ps at SS at the same
+  worst pin (`u_footprint.out_reference[8]`). The routed nets have not been read one by one.
+- The whole sign-off run S3 on R4 gives S3_VERDICT with every miss in signoff/pending.
 
-## RTL freeze (proposed)
+## RTL freeze
 
-The RTL of commit 9e45d3e is proposed for freeze. The whole sign-off run S1 on the first routed
-layout called for no RTL change: its logic checks (equivalence, RTL match, gate-level bench,
-crossings, structure) pass, and its misses are in routing, the ECO that was skipped, the gated
-clock groups and the power grid. The one path that reads short, the depth compare from
-`u_gather.flt_reference` to `u_filter.compare_lit` (-19.9 ps at SS), has not yet been through the
-ECO stage; if the ECO cannot close it, duplicating the reference register for each group of
-comparators is the RTL change that the report would give as its reason. The bench, coverage and
-mutants pass in CI on this RTL.
-
-The outline is fixed with it: core 198.18 x 123.93 um (1.60:1), from 53% starting utilization of
-the synthesized cells and SRAMs, die 202.5 x 128.25 um; S1 reads 58.3% utilization on the routed
-layout. After freeze an RTL change needs a reason from a report, a review or a failing test.
+The RTL of commit 9e45d3e was frozen with the outline. One change has been made since, for a
+reason from a report: R2's path report put the worst setup path (-19.9 ps at SS) on the depth
+reference's fan-out from one register in `u_gather` to the 48 comparators in `u_filter`, through
+about ten buffers in series. Each gathered quad's comparators now have their own copy of the
+reference (commit 3542822, 216 kept flops). Placement then met setup at SS by +170 ps instead of
++0.7 ps. The bench, coverage, mutants and the equivalence check pass on the new RTL, and the
+change was reviewed (row T1 and the paragraph after the table in doc/design_review.rst).
 
 ## Building and testing
 
