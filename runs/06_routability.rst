@@ -285,3 +285,7 @@ of commit ``93e24c9`` (so its lock check found no lock to compare, and reads N/A
 The two S1 rows that nothing fails under any more (setup at SS and slew) were removed, and the
 others were rewritten with S2's figures. S3 is the same run again, with that list, from
 ``/work/main``.
+
+S3 ran at commit ``b860ca7`` in 21 minutes and ended with SIGNOFF OPEN: 24 checks pass (lock,
+record and goals among them), and routing, drc, lvs, slack and clocks fail only under their
+pending rows.

@@ -228,3 +228,13 @@ named.
      - 1,424 router, 89 deck
      - 8,471
      - 06_routability.rst
+   * - S3
+     - b860ca7
+     - the same sign-off run with the rewritten pending list: SIGNOFF OPEN, 24 checks pass
+     - +80.2
+     - 0
+     - -1.6 at FF, -2.1 at SS (1 endpoint each)
+     - 
+     - 1,424 router, 89 deck
+     - 8,471
+     - 06_routability.rst

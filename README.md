@@ -51,7 +51,7 @@ runs/signoff.csv. Since 93e24c9 only comments of the flow have changed (in `flow
 | DRC (kit deck on the GDS) | clean | 89 violations, all at the ISP stage-1 flops (x 29 to 47 um, y 3 to 22 um) | S2 |
 | LVS (metal traced to cell pins) | clean | 100 shorts | S2 |
 | equivalence, RTL match, gate-level bench, crossings, structure, coverage, mutants | pass | pass | S2 |
-| whole sign-off run, both modes, SS/TT/FF, extracted | SIGNOFF PASS | S3_VERDICT | S3 |
+| whole sign-off run, both modes, SS/TT/FF, extracted | SIGNOFF PASS | **SIGNOFF OPEN**, not signed off: 24 checks pass (lock, record and goals among them), and routing, drc, lvs, slack (hold) and clocks fail only under their rows of signoff/pending | S3 |
 | own checks on the final database | pass | scan flush (16 chains), reset X, path groups, SLVT share (12.3% of 59,894 routed cells), outline: pass; clock slew: no -clock_path limit set, worst register clock pin 67.0 ps at SS | `make own-checks` on R4 |
 
 ## What is closed and what is open
@@ -84,7 +84,7 @@ Open, in this order (each a row of signoff/pending with its figure):
 - Clock-pin slew at TT is 61.8 ps on 8 of 9,356 pins (60 allowed). The tree met 54.6 ps at SS on
   placement parasitics; on R4's extracted wires the own script reads 67.0 ps at SS at the same
   worst pin (`u_footprint.out_reference[8]`). The routed nets have not been read one by one.
-- The whole sign-off run S3 on R4 gives S3_VERDICT with every miss in signoff/pending.
+- The whole sign-off run S3 on R4 (the same run as S2, with the rewritten pending list, at commit b860ca7) gives SIGNOFF OPEN: every miss is listed in signoff/pending, and the block is not signed off.
 
 ## RTL freeze
 
