@@ -246,8 +246,8 @@ On the extracted routes R4 read +29.7 ps of setup at SS and +3.2 ps of hold at F
 corners in one session. The ECO stage was skipped (``ECO_SKIP=1``), and ``make views`` wrote the
 final database, the GDS and the hand-off views.
 
-S2 is ``signoff run signoff/spicebush_src.toml --record -j 12`` on R4, from the ``r4`` worktree
-of commit ``93e24c9`` (so its lock check found no lock to compare, and reads N/A). It ended in
+S2 is ``signoff run signoff/spicebush_src.toml --record -j 12`` on R4, from a second checkout
+of commit ``93e24c9`` (whose lock check found no lock beside it to compare, and reads N/A). It ended in
 21 minutes with SIGNOFF FAIL: 21 checks passed, ``slack`` and ``electrical`` failed, and
 ``routing``, ``drc``, ``lvs`` and ``clocks`` failed under S1's pending rows. Against S1:
 
@@ -283,8 +283,8 @@ of commit ``93e24c9`` (so its lock check found no lock to compare, and reads N/A
      - 54.7 mW
 
 The two S1 rows that nothing fails under any more (setup at SS and slew) were removed, and the
-others were rewritten with S2's figures. S3 is the same run again, with that list, from
-``/work/main``.
+others were rewritten with S2's figures. S3 is the same run again, with that list, from the
+project's own checkout.
 
 S3 ran at commit ``b860ca7`` in 21 minutes and ended with SIGNOFF OPEN: 24 checks pass (lock,
 record and goals among them), and routing, drc, lvs, slack and clocks fail only under their
