@@ -1,0 +1,67 @@
+A clean detailed route, the ECO stage and sign-off
+==================================================
+
+R5 is R4's layout (record 06) routed to the end: the same stages up to the global route, from
+R4's build folder, with the flow of commit ``93e24c9``; only the detailed route ran again, with
+no ``ROUTE_END_ITER``. The stages before it were up to date by content (``flow/stage.sh``), so
+they were not redone. The command, from a checkout of ``93e24c9`` at the path of R4's::
+
+    make route BUILD=... THREADS=8 ROUTE_THREADS=12
+
+The ECO stage, final stage and views then ran from branch commit ``7adb5b1`` (``93e24c9`` with
+the two ECO commits ``079bc41`` and ``96f1358`` of main; the Makefile and ``flow/eco.*`` only, so
+that every earlier stage stayed up to date)::
+
+    make views BUILD=... THREADS=8 ROUTE_THREADS=12
+
+Detailed route
+--------------
+
+The router's own lines (``5_route.log``), 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - elapsed
+   * - 0
+     - 15,744
+     - 32 min 28 s
+   * - 1
+     - 1,934
+     - 48 min 44 s
+   * - 2
+     - 1,388
+     - 26 min 24 s
+   * - 3
+     - 101
+     - 14 min 30 s
+   * - 4
+     - 3
+     - 2 min 17 s
+   * - 5 to 10
+     - 2
+     - about 2 min in all
+   * - 11
+     - 0
+     - 49 s
+
+In all 2 h 06 min 49 s of the router (23 h 04 min of CPU), peak 24.9 GB, and 7,839 s for the
+stage. The count after each of the first two iterations equals R4's on 14 threads (15,744 and
+1,934). Wire length 498,464 um (M2 102,932, M3 145,479, M4 92,052, M5 62,886, M6 68,324, M7
+26,789 um), 618,080 vias; 58% utilization. The routed report is empty.
+
+After iteration 2, 669 of the 1,388 markers (48%) lay in x 20 to 60 um, y 0 to 20 um, the
+ISP stage-1 field, with 82 in the 2 um tile at (28, 8) um. The cells there were read from the
+database: the 6 x 6 um square x 26 to 32, y 6 to 12 um holds 139 BUFx2 buffers, 136 of them on
+the chains from an ``isp_in_data`` port to its stage-1 flop's D pin, at 68% cell area. Each such
+chain, traced net by net for four bits, is five or six hold buffers, the port buffer and one
+more hold buffer (``isp_in_data[29]``: hold9748, hold6558, hold9749, hold5564, hold6559,
+input4161, hold6560, then the flop). The ISP inputs' minimum delay is 0 from the mean register
+arrival, and the stage-1 flops are clocked later than the mean, so each bit needs about 50 ps
+at FF; R5's database holds 5,422 BUFx2 hold buffers in all. The router cleared this field from
+iteration 3 on, so it did not hold the route up, but it set the time of iterations 1 and 2.
+
+With both corners in one session on the extracted wires (``route:`` lines): SS setup +32.0 ps,
+FF hold +2.3 ps, SS hold +11.2 ps.

@@ -54,6 +54,26 @@ runs/signoff.csv. Since 93e24c9 only comments of the flow have changed (in `flow
 | whole sign-off run, both modes, SS/TT/FF, extracted | SIGNOFF PASS | **SIGNOFF OPEN**, not signed off: 24 checks pass (lock, record and goals among them), and routing, drc, lvs, slack (hold) and clocks fail only under their rows of signoff/pending | S3 |
 | own checks on the final database | pass | scan flush (16 chains), reset X, path groups, SLVT share (12.3% of 59,894 routed cells), outline: pass; clock slew: no -clock_path limit set, worst register clock pin 67.0 ps at SS | `make own-checks` on R4 |
 
+### Sustained workload
+
+The bench's `workload` run (fill beats offered every eighth core cycle) and `sustained` run (no
+fills) each fill all eight banks, start frames of 64 x 8 pixels back to back, and measure from
+the first output pixel after 200 warm-up pixels over a window of 4,000 core cycles, that is
+2,000 pixel slots at one pixel per two cycles. The figure is the pixels out in the window over
+2,000. In both runs the window opened at cycle 3,163 of 7,933; `workload` took 553 fill beats
+after the 1,024 that fill the banks (1,577 in all).
+
+| run | netlist | window | pixels out | FIGURE line | goal |
+|---|---|---|---|---|---|
+| `workload` | RTL (bench) | cycles 3,163 to 7,162 | 2,000 | `fill_throughput_pct 100.00` | >= 85% |
+| `workload` | synthesized and final netlist (gatesim, four start states each) | the same | 2,000 | `fill_throughput_pct 100.00` | >= 85% |
+| `sustained` | RTL (bench) | cycles 3,163 to 7,162 | 2,000 | `nofill_throughput_pct 100.00` | >= 99.9% |
+| `sustained` | synthesized and final netlist (gatesim, four start states each) | the same | 2,000 | `nofill_throughput_pct 100.00` | >= 99.9% |
+
+These are run S2's (on R4's final netlist). The same `workload` run gives the activity for the
+power figure. The worst case of the specification's throughput section, two pixels in a row on
+one bank while fills arrive, is the bench's `fill_double_banks` run: 87.3%.
+
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the review table (with the review of the
