@@ -277,23 +277,30 @@ if {$added == 0 && $changed == 0 && $markers == 0} {
 
 # Reroute
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched. Such a net loses its wires too, and the router runs
-# again, up to three times.
+# that was not touched; in R5's first ECO round it stopped 15 minutes in,
+# on the SE pin of a gather flop. The error itself carries only its code,
+# and the pin is named in the router's log line, so the log is read back
+# (utl::teeStringBegin). Each such pin's net loses its wires too, and the
+# router runs again, up to three times.
 global_route -end_incremental -congestion_report_file ${out}_congestion.rpt
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc ${out}_drc.rpt -verbose 1} message]} break
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc ${out}_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
   set stuck {}
-  foreach {whole inst_name term_name} [regexp -all -inline {([^\s/()]+)/([^\s/()]+)} $message] {
-    set inst [$block findInst $inst_name]
+  foreach {whole pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm $term_name]
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     dict set stuck [[$iterm getNet] getName] [$iterm getNet]
   }
   if {$attempt >= 3 || [dict size $stuck] == 0} {
     error "eco: detailed_route failed on attempt $attempt: $message"
   }
-  puts "eco: detailed_route stopped ($message); [destroy_wires $stuck] nets of its pins lose their wires, attempt [expr {$attempt + 1}]"
+  puts "eco: detailed_route stopped ($message) at [join [dict keys $stuck] {, }]; [destroy_wires $stuck] nets lose their wires, attempt [expr {$attempt + 1}]"
 }
 global_connect
 

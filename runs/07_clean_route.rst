@@ -65,3 +65,51 @@ iteration 3 on, so it did not hold the route up, but it set the time of iteratio
 
 With both corners in one session on the extracted wires (``route:`` lines): SS setup +32.0 ps,
 FF hold +2.3 ps, SS hold +11.2 ps.
+
+R6: hold repair with delay cells (global route only)
+----------------------------------------------------
+
+R6 tests two fixes at their causes, judged at global route while R5's ECO stage ran; its
+detailed route was not run in this session, so nothing below rests on it as a layout. It ran
+from branch commit ``45002e1`` (not merged), 4 threads, in its own build folder:
+
+- Hold repair frees the HB delay cells for ``repair_timing -hold`` alone (a ``repair_hold``
+  procedure in ``flow/setup.tcl``, used by every stage). They are barred with the other
+  fractional-drive cells, and without them the repair strings BUFx2 chains. A trial on R4's
+  routed database first showed that the freed cells are taken (HB4xp67).
+- The tree stage's leaf move also takes a leaf that carries dummy loads (``clkload*``) and
+  moves them with the buffer. R4's slowest clock leaf was such a leaf (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R4 (as R5)
+     - R6
+   * - hold cells in the global-routed database
+     - 5,422 BUFx2
+     - 2,127 HB4xp67 and 3 BUFx2
+   * - hold insertions reported at placement / tree / global route
+     - 706 / 1,430 / 144
+     - 499 / 229 / 160
+   * - leaves split / leaf buffers moved at the tree
+     - 53 / 55
+     - 152 / 150
+   * - worst clock slew at the tree, SS, placement parasitics
+     - 54.6 ps
+     - 36.7 ps
+   * - cells after global route
+     - 59,894
+     - 56,695
+   * - global-route wire length
+     - 596,287 um
+     - 570,017 um
+   * - M2 / M3 / M7 use at global route
+     - 48.3% / 41.2% / 10.1%
+     - 47.0% / 40.6% / 5.1%
+   * - setup SS / hold FF after the stage's repair
+     - +16.7 / +9.7 ps
+     - +19.7 / +3.0 ps
+
+R6 has 3,200 fewer cells and 4% less wire, and no overflow. Its detailed route is the next
+step, not yet run.
