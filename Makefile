@@ -182,13 +182,15 @@ route: global-route
 	  flow/route.tcl -- \
 	  env ROUTE_END_ITER=$(ROUTE_END_ITER) $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OR_RUN)) flow/route.tcl
 
-# ECO_SKIP=1 passes the routed database to the final stage unchanged.
+# ECO_SKIP=1 passes the routed database to the final stage unchanged;
+# otherwise flow/eco.sh runs up to ECO_ROUNDS rounds of repair.
 ECO_SKIP ?= 0
+ECO_ROUNDS ?= 3
 
 eco: route
 	@$(STAGE) $(FLOW_DIR)/5_eco.odb $(LOG_DIR)/5_eco.log $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef \
-	  $(FLOW_DIR)/5_route_drc.rpt $(OR_COMMON) flow/eco.tcl -- \
-	  env ECO_SKIP=$(ECO_SKIP) $(OR_RUN) flow/eco.tcl
+	  $(FLOW_DIR)/5_route_drc.rpt $(OR_COMMON) flow/eco.sh flow/eco.tcl -- \
+	  env ECO_SKIP=$(ECO_SKIP) ECO_ROUNDS=$(ECO_ROUNDS) FLOW_DIR=$(FLOW_DIR) OPENROAD_RUN="$(OR_RUN)" sh flow/eco.sh
 
 final: eco
 	@$(STAGE) $(FLOW_DIR)/6_final.gds $(LOG_DIR)/6_final.log $(FLOW_DIR)/5_eco.odb $(OR_COMMON) flow/final.tcl -- \

@@ -1,45 +1,93 @@
-# Repairs on the routed database for what routing left: setup, hold, slew and DRC
+# One round of repairs on the routed database for what routing left: clock
+# leaves over the slew target, setup, hold, slew, capacitance and the
+# router's markers. flow/eco.sh runs the rounds.
+# env: ECO_IN (database and parasitics, without .odb/.spef), ECO_IN_DRC (the
+# router's report for it), ECO_OUT (stem of this round's outputs), ECO_ROUND
 source flow/setup.tcl
 
-read_db $flow_dir/5_route.odb
+foreach name {ECO_IN ECO_IN_DRC ECO_OUT ECO_ROUND} {
+  if {![info exists ::env($name)]} {
+    error "eco: $name is not set"
+  }
+}
+set in $::env(ECO_IN)
+set out $::env(ECO_OUT)
+set round $::env(ECO_ROUND)
+
+read_db $in.odb
 apply_settings
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $flow_dir/5_route.spef
-read_spef -corner fast $flow_dir/5_route.spef
+read_spef -corner slow $in.spef
+read_spef -corner fast $in.spef
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Clock leaves
+# Sign-off holds every register and SRAM clock pin to 60 ps at TT. The flow
+# has no TT corner; on run R4's routed wires the worst pin read 67.0 ps at SS
+# and 61.8 ps at TT, so 55 ps at SS leaves about 4 ps under the limit.
+set clock_slew_target 55.0
+proc pin_slew {pin corner} {
+  set vertex [lindex [$pin vertices] end]
+  set slew 0.0
+  foreach edge {rise fall} {
+    set text [$vertex slew_scenes_string $edge [sta::find_scene $corner] max 0 3]
+    if {![string is double -strict $text]} {
+      error "eco: cannot read the $edge slew of [get_full_name $pin]: '$text'"
+    }
+    set slew [expr {max($slew, $text)}]
+  }
+  return $slew
+}
+# Nets of register clock pins over the target, with their worst pin's slew
+proc slow_clock_nets {target} {
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [pin_slew $pin slow]
+    if {$slew > $target} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set name [$net getName]
+      if {![dict exists $nets $name] || [lindex [dict get $nets $name] 1] < $slew} {
+        dict set nets $name [list $net $slew [get_full_name $pin]]
+      }
+    }
+  }
+  return $nets
+}
 
 # Violations left by routing
 set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
 set slews [sta::max_slew_violation_count]
 set capacitances [sta::max_capacitance_violation_count]
-set report [open $flow_dir/5_route_drc.rpt]
+set report [open $::env(ECO_IN_DRC)]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
-puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations, %d DRC markers" \
-  $setup $hold $slews $capacitances $markers]
+set clock_nets [slow_clock_nets $clock_slew_target]
+puts [format "eco: round %d in: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations, %d DRC markers, %d clock nets over %.0f ps at SS" \
+  $round $setup $hold $slews $capacitances $markers [dict size $clock_nets] $clock_slew_target]
 
 # Hold is held to 10 ps, as in the earlier stages. With both corners in one
 # session, at_mean_arrival takes a reference register that sits about 6 ps
 # later at the fast corner than the one a fast-only session takes, so input
 # ports read that much more hold slack here than at sign-off.
 set hold_margin 10
-# ECO_SKIP=1 passes the routed database on unchanged, with the violations
-# above left to the sign-off run's report.
-if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"} {
-  puts "eco: skipped (ECO_SKIP=1), the routed database is copied with its violations"
-  file copy -force $flow_dir/5_route.odb $flow_dir/5_eco.odb
-  file copy -force $flow_dir/5_route.spef $flow_dir/5_eco.spef
-  exit
+
+proc finish {status} {
+  global in out
+  set file [open $out.status w]
+  puts $file $status
+  close $file
+  puts "eco: round $::round $status"
 }
-if {$setup >= 0 && $hold >= $hold_margin && $slews == 0 && $capacitances == 0 && $markers == 0} {
-  puts "eco: nothing to repair, the routed database is copied"
-  file copy -force $flow_dir/5_route.odb $flow_dir/5_eco.odb
-  file copy -force $flow_dir/5_route.spef $flow_dir/5_eco.spef
+if {$setup >= 0 && $hold >= $hold_margin && $slews == 0 && $capacitances == 0 && $markers == 0
+    && [dict size $clock_nets] == 0} {
+  file copy -force $in.odb $out.odb
+  file copy -force $in.spef $out.spef
+  finish clean
   exit
 }
 
@@ -47,8 +95,8 @@ if {$setup >= 0 && $hold >= $hold_margin && $slews == 0 && $capacitances == 0 &&
 # The repair is incremental: the routed wires stay, the timing stays on the
 # routed parasitics read above, and only the nets whose pins changed are
 # routed again. A full reroute of every signal net takes as long as the
-# routing stage itself (over two hours on 8 threads for this design).
-# The layer adjustments are those of the global-route stage.
+# routing stage itself. The layer adjustments are those of the global-route
+# stage.
 set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
@@ -61,13 +109,75 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# A clock leaf over the target: in R4 the tree builder had left the leaf
+# buffer of u_footprint's 13 out_reference flops 40 um away, next to a dummy
+# load (clkload*) that kept the leaf out of the tree stage's own move. A
+# leaf buffer more than 10 um from the centre of its register pins moves
+# there with the dummy loads on its net, so the wire moves ahead of the
+# buffer; one already at its pins is given the next larger drive.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+proc place_centre {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+dict for {name entry} $clock_nets {
+  lassign $entry net slew pin
+  set driver ""
+  set sinks 0
+  set sum_x 0
+  set sum_y 0
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$iterm isClocked]} {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    puts [format "eco: clock net %s (%.1f ps at %s) has no buffer driving it, left" $name $slew $pin]
+    continue
+  }
+  set x [expr {$sum_x / $sinks}]
+  set y [expr {$sum_y / $sinks}]
+  set box [$driver getBBox]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+  if {$distance > 10} {
+    place_centre $driver $x $y
+    foreach dummy $dummies {
+      place_centre $dummy $x $y
+    }
+    puts [format "eco: clock net %s (%.1f ps at %s): leaf buffer %s and %d dummy loads moved %.1f um to the centre of its %d register pins" \
+      $name $slew $pin [$driver getName] [llength $dummies] $distance $sinks]
+    continue
+  }
+  set size [lsearch $clock_sizes [[$driver getMaster] getName]]
+  if {$size < 0 || $size == [llength $clock_sizes] - 1} {
+    puts [format "eco: clock net %s (%.1f ps at %s): leaf buffer %s (%s) has no larger size in the list, left" \
+      $name $slew $pin [$driver getName] [[$driver getMaster] getName]]
+    continue
+  }
+  set master [lindex $clock_sizes [expr {$size + 1}]]
+  $driver swapMaster [[ord::get_db] findMaster $master]
+  puts [format "eco: clock net %s (%.1f ps at %s): leaf buffer %s resized to %s" $name $slew $pin [$driver getName] $master]
+}
+
 if {$slews > 0 || $capacitances > 0} {
   repair_design
 }
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0
 }
-repair_timing -hold -hold_margin $hold_margin
+if {$hold < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 # repair_timing can leave hold endpoints it will not touch (RSZ-0064). Each
 # register pin still under the margin at the fast corner gets a delay cell
@@ -88,28 +198,28 @@ proc hold_endpoints {margin} {
   return [lsort -unique $pins]
 }
 set delays 0
-for {set round 1} {$round <= 4} {incr round} {
+for {set pass 1} {$pass <= 4} {incr pass} {
   set pins [hold_endpoints $hold_margin]
   if {[llength $pins] == 0} break
-  puts "eco: round $round, [llength $pins] register pins under the hold margin"
+  puts "eco: pass $pass, [llength $pins] register pins under the hold margin"
   foreach name $pins {
     set pin [get_pins $name]
     set box [[sta::sta_to_db_pin $pin] getBBox]
     insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin \
       -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
-      -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
+      -buffer_name eco_${round}_hold_$delays -net_name eco_${round}_hold_net_$delays
     incr delays
   }
 }
 puts "eco: $delays delay cells inserted for hold"
 
-# Only new and resized cells are legalized. Every other cell is locked
-# for the placer and released afterwards.
+# Only new, resized and moved cells are legalized. Every other cell is
+# locked for the placer and released afterwards.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -140,38 +250,71 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set rerouted 0
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+proc destroy_wires {nets} {
+  set count 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
   }
+  return $count
 }
+set rerouted [destroy_wires $nets]
 puts "eco: $added cells added, $changed resized or moved, [dict size $nets] nets to route, $rerouted of them had wires"
+if {$added == 0 && $changed == 0 && $markers == 0} {
+  # Nothing could be changed: the round ends with the input as it was.
+  file copy -force $in.odb $out.odb
+  file copy -force $in.spef $out.spef
+  finish stuck
+  exit
+}
 
 # Reroute
-global_route -end_incremental -congestion_report_file $flow_dir/5_eco_congestion.rpt
-detailed_route -output_drc $flow_dir/5_eco_drc.rpt -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched. Such a net loses its wires too, and the router runs
+# again, up to three times.
+global_route -end_incremental -congestion_report_file ${out}_congestion.rpt
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc ${out}_drc.rpt -verbose 1} message]} break
+  set stuck {}
+  foreach {whole inst_name term_name} [regexp -all -inline {([^\s/()]+)/([^\s/()]+)} $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict set stuck [[$iterm getNet] getName] [$iterm getNet]
+  }
+  if {$attempt >= 3 || [dict size $stuck] == 0} {
+    error "eco: detailed_route failed on attempt $attempt: $message"
+  }
+  puts "eco: detailed_route stopped ($message); [destroy_wires $stuck] nets of its pins lose their wires, attempt [expr {$attempt + 1}]"
+}
 global_connect
 
-write_db $flow_dir/5_eco.odb
+write_db $out.odb
 
 # Extraction after write_db, which it must follow because it drops the
 # router's patches
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/5_eco.spef
-read_spef -corner slow $flow_dir/5_eco.spef
-read_spef -corner fast $flow_dir/5_eco.spef
+write_spef $out.spef
+read_spef -corner slow $out.spef
+read_spef -corner fast $out.spef
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
-  puts [format "eco: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+  puts [format "eco: round %d out: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $round $corner \
     [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
     [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
     [expr {1e12 * [sta::worst_slack_scene $corner min]}] \
     [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
 }
+set clock_nets [slow_clock_nets $clock_slew_target]
+dict for {name entry} $clock_nets {
+  puts [format "eco: round %d out: clock net %s still %.1f ps at %s" $round $name [lindex $entry 1] [lindex $entry 2]]
+}
 report_checks -scenes slow -path_delay max -digits 1
 report_checks -scenes fast -path_delay min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+finish repaired
