@@ -70,11 +70,15 @@ set clock_nets [slow_clock_nets $clock_slew_target]
 puts [format "eco: round %d in: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations, %d DRC markers, %d clock nets over %.0f ps at SS" \
   $round $setup $hold $slews $capacitances $markers [dict size $clock_nets] $clock_slew_target]
 
-# Hold is held to 10 ps, as in the earlier stages. With both corners in one
-# session, at_mean_arrival takes a reference register that sits about 6 ps
-# later at the fast corner than the one a fast-only session takes, so input
-# ports read that much more hold slack here than at sign-off.
+# Hold is repaired to 10 ps, as in the earlier stages. With both corners in
+# one session, at_mean_arrival takes a reference register that sits about
+# 6 ps later at the fast corner than the one a fast-only session takes, so
+# input ports read that much more hold slack here than at sign-off. A round
+# is run for hold under 6 ps: each round's router sweeps the whole design
+# (an ECO route on R4's database ran as long as the routing stage's first
+# iteration), so a round is not spent on slack that sign-off does not miss.
 set hold_margin 10
+set hold_trigger 6
 
 proc finish {status} {
   global in out
@@ -83,7 +87,7 @@ proc finish {status} {
   close $file
   puts "eco: round $::round $status"
 }
-if {$setup >= 0 && $hold >= $hold_margin && $slews == 0 && $capacitances == 0 && $markers == 0
+if {$setup >= 0 && $hold >= $hold_trigger && $slews == 0 && $capacitances == 0 && $markers == 0
     && [dict size $clock_nets] == 0} {
   file copy -force $in.odb $out.odb
   file copy -force $in.spef $out.spef
