@@ -7,9 +7,11 @@ own pixel streams, fill stream, APB port and scan ports, and each passes one
 ISP frame bus through from its south edge to its north edge.
 
 Every figure below that comes from the layout was measured on routed layout
-R4 (flow of commit ``93e24c9``), whose detailed route was ended after two of
-the router's iterations. It is not signed off, and the figures will be
-replaced after the closure run.
+R5 (R4's placement, flow of commit ``93e24c9``, routed clean) and its
+sign-off run S4, unless a run is named. The block is not signed off: S4 misses
+hold by 2.9 ps on two ``scan_in`` port paths and the clock-pin slew limit by
+0.9 ps on one leaf, and the figures will be replaced after the run that
+repairs them.
 
 
 Hand-off views
@@ -195,7 +197,7 @@ Clocks and resets
 The insertion delays below are the latency of the rising edge from the clock
 pin to the flops' clock pins, taken midway between the early and the late
 arrival so that the 5% derate counts once. The skew is the spread of those
-latencies. They were measured by ``flow/timing_model.tcl`` on R4's final
+latencies. They were measured by ``flow/timing_model.tcl`` on R5's final
 database and its extracted parasitics, in the functional mode (the shift
 mode gives the same figures).
 
@@ -212,30 +214,30 @@ mode gives the same figures).
    * - ``clk``
      - SS
      - 8,959
-     - 313.1 / 379.8 / 433.5
-     - 120.5
-     - 306.0 / 482.2
+     - 312.1 / 379.2 / 433.8
+     - 121.7
+     - 305.1 / 483.3
    * - ``clk``
      - FF
      - 8,959
-     - 189.8 / 231.4 / 264.6
-     - 74.8
-     - 186.4 / 280.3
+     - 189.0 / 230.8 / 264.8
+     - 75.8
+     - 185.6 / 281.5
    * - ``pclk``
      - SS
      - 397
-     - 151.9 / 156.9 / 167.6
-     - 15.7
-     - 147.6 / 198.4
+     - 152.7 / 157.6 / 168.2
+     - 15.5
+     - 148.4 / 199.0
    * - ``pclk``
      - FF
      - 397
-     - 91.4 / 94.9 / 102.7
-     - 11.3
-     - 89.3 / 107.4
+     - 92.2 / 95.6 / 103.3
+     - 11.1
+     - 90.0 / 108.0
 
-The nine SRAM clock pins sit on the ``clk`` register tree at 399.2 to
-432.1 ps at SS and 239.9 to 265.9 ps at FF. The latest flops are those of
+The nine SRAM clock pins sit on the ``clk`` register tree at 398.2 to
+433.1 ps at SS and 239.2 to 266.9 ps at FF. The latest flops are those of
 the gather slots behind their clock gates. The SoC's tree must therefore
 reach each instance's ``clk`` pin about 380 ps (SS) before it reaches the
 SoC's own registers on the block's ports. The Liberty's tree arcs give the
@@ -296,7 +298,8 @@ stages have no enable and no reset, so the bus is never held by either of
 the block's resets, and their contents are undefined for the first two
 cycles after power-up. Stage 1 sits within 20 um of the south pins and stage
 2 within 20 um of the north pins, which leaves each side the 523 ps that the
-specification gives it inside the block. On R4 every stage flop lies within
+specification gives it inside the block. On R4 and R5, which keeps R4's
+placement, every stage flop lies within
 7 um of its pins' edge, a few of them up to 6 um east or west of the
 corridor. During scan shift both stages are part of the
 ``clk`` chains and the bus outputs carry shift data.
@@ -311,7 +314,8 @@ below. Each chain stays within one clock domain, so the block needs no
 lockup latches, and the test controller must shift each chain on its own
 clock. The scan flops drive the chain from their inverted output, so the
 data are inverted at every flop, and a chain of odd length delivers the
-inverse of what was shifted in. The lengths are those of R4's final netlist,
+inverse of what was shifted in. The lengths are those of R4's final netlist
+(the scan flush on R5's final database traced the same lengths),
 traced from each ``scan_in`` port in ``spicebush_src_chains.txt``, which also
 gives every chain's flop order.
 
@@ -409,6 +413,11 @@ straps must be checked again with its own bump positions. The drops of the
 SoC grid and of the block add up, so the SoC's own IR-drop limit must be
 shared out between the levels, and the bumps and package that feed the M9
 pins must be budgeted for what is left after the block's share.
+
+With this model, S4 reads a worst static drop of 1.75% (12.3 mV) on VDD and
+1.59% (11.1 mV) on VSS, both at the delay memory near (185.9, 64.0) um. The
+power on the bench's ``workload`` run at TT is 54.7 mW: 40.2 mW in the
+SRAMs, 3.3 mW in the clock tree and 1.3 mW of leakage.
 
 
 Software

@@ -66,6 +66,88 @@ iteration 3 on, so it did not hold the route up, but it set the time of iteratio
 With both corners in one session on the extracted wires (``route:`` lines): SS setup +32.0 ps,
 FF hold +2.3 ps, SS hold +11.2 ps.
 
+The ECO stage on R5
+-------------------
+
+The ECO stage now runs in rounds (``flow/eco.sh``), each an OpenROAD session that reads the last
+round's database and parasitics, until a round finds nothing to repair. A round repairs setup,
+slew and capacitance, repairs hold to 10 ps when hold is under 6 ps (the gap measured between
+the flow's two-corner session and sign-off's one-corner session on port paths), and moves a
+clock leaf buffer to its register pins when a pin reads over 55 ps at SS (about 4 ps under the
+kit's 60 ps at TT, from R4's 67.0 ps at SS against 61.8 ps at TT). Only new, resized and moved
+cells are legalized, and only their nets lose their wires.
+
+Round 1 on R5 (8 threads) read setup +32.0 ps, hold +2.3 ps, no slew or capacitance
+violation, no marker, and one clock leaf over 55 ps: ``clknet_3_1_0_u_footprint.out_clk``,
+66.3 ps at ``u_footprint.out_reference[8]``, its BUFx12 39.9 um from its 13 flops and beside a
+dummy load (``clkload619``), which had kept the leaf out of the tree stage's own move. The round
+moved the buffer and its dummy load, added 156 hold buffers (no delay cell was needed after
+``repair_timing``), and left 314 nets to route. The router then swept the whole design as in
+the routing stage's first iteration (50% in 26 minutes) and stopped::
+
+    [ERROR DRT-1231] Pin u_gather.gen_slot\[4\].gen_row\[1\].gen_column\[1\].quad\[27\]$_DFF_P_/SE does not have access point
+
+on a scan-enable pin whose net the round had not touched. The stage caught the error, but the
+error's own text is only ``DRT-1231``, so it found no pin to unroute and stopped. The stage now
+reads the router's log back (``utl::teeStringBegin``), unroutes the named pins' nets and runs
+the router again (commit ``7e08eb5``); the parse was tried on that line, and the whole round has
+not been rerun. An ECO round on this design costs about as much as the router's first iteration,
+which R5's earlier trial on R4's unfinished database also showed (20% in 29 minutes on 3
+threads, 21 GB, stopped to keep memory for R5).
+
+The final stage and views therefore ran with ``ECO_SKIP=1``, on R5's routed database as it is.
+
+S4: whole sign-off on R5
+------------------------
+
+S4 is ``signoff run signoff/spicebush_src.toml -D build=... --record -j 12`` from main at
+commit ``7e08eb5``, with the routing, drc and lvs rows taken off the pending list before it
+ran. It took about 20 minutes and ended::
+
+    SIGNOFF OPEN spicebush_src (not signed off): 26 passed; open: slack, clocks
+
+Against S2 on R4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S2 on R4
+     - S4 on R5
+   * - router violations, shorts
+     - 1,424, 159
+     - 0, 0
+   * - kit deck DRC, LVS shorts
+     - 89, 100
+     - 0, 0
+   * - setup, func SS / TT / FF
+     - +80.2 / +174.7 / +222.0 ps
+     - +82.5 / +174.0 / +222.7 ps
+   * - hold, func SS / TT / FF
+     - -2.1 / +3.5 / -1.6 ps
+     - -1.7 / +1.7 / -2.9 ps, ``scan_in[3]`` and ``scan_in[5]`` into SI pins
+   * - clock-pin slew at TT
+     - 61.8 ps, 8 pins over 60
+     - 60.9 ps, 6 pins over 60, all on the ``u_footprint`` leaf
+   * - clock latency, skew, port skew at SS
+     - 389.2, 120.5, 49.8 ps
+     - 388.5, 121.7, 50.7 ps
+   * - IR drop VDD / VSS
+     - 1.75%
+     - 1.75% / 1.59%
+   * - power on the workload (TT)
+     - 54.7 mW
+     - 54.7 mW (SRAMs 40.2, clock 3.3, leakage 1.3)
+
+Every other check passed, among them electrical (no slew or capacitance violation), crossings,
+equivalence, gate-level simulation of the final netlist, exceptions and the goals. The own
+checks (``make own-checks`` on R5's final database) pass: scan flush of all 16 chains, reset X,
+``sched_loop`` +231.8 ps and ``isp_stages`` +157.9 ps at SS with no exception, SLVT 12.3% of
+59,894 cells, outline; the own clock-slew script reads 66.3 ps at SS at the same pin.
+
+The two misses are 2.9 ps of hold on two port paths and 0.9 ps of clock slew on one leaf. Both
+are what the ECO round above was to repair.
+
 R6: hold repair with delay cells (global route only)
 ----------------------------------------------------
 

@@ -238,3 +238,33 @@ named.
      - 1,424 router, 89 deck
      - 8,471
      - 06_routability.rst
+   * - R5
+     - 93e24c9, 7adb5b1
+     - R4's global route routed to the end (12 threads), ECO round stopped on DRT-1231, then ECO skipped, GDS and views
+     - +32.0
+     - 0
+     - +2.3
+     - 0
+     - 0 router, 0 deck
+     - 8,471
+     - 07_clean_route.rst
+   * - R6
+     - 45002e1 (branch)
+     - hold repair with HB delay cells, tree leaf move with dummy loads; global route only
+     - +19.7
+     - 0
+     - +3.0
+     - 0
+     - 
+     - 
+     - 07_clean_route.rst
+   * - S4
+     - 7e08eb5
+     - whole sign-off run on R5, both modes, SS/TT/FF: SIGNOFF OPEN, 26 checks pass
+     - +82.5
+     - 0
+     - -2.9 at FF, -1.7 at SS (1 endpoint each)
+     - 
+     - 0 router, 0 deck
+     - 8,471
+     - 07_clean_route.rst

@@ -6,11 +6,11 @@ spicebush_src,core_area_um2,24560.4
 spicebush_src,die_area_um2,25970.6
 spicebush_src,excepted_endpoints,1470
 spicebush_src,exceptions,10
-spicebush_src,hold_slack_ns,-0.002145
+spicebush_src,hold_slack_ns,-0.00288
 spicebush_src,max_delays_ns,16.111
 spicebush_src,period_ns,1.111
-spicebush_src,power_mw,54.7216
-spicebush_src,setup_slack_ns,0.080219
+spicebush_src,power_mw,54.7234
+spicebush_src,setup_slack_ns,0.082461
 spicebush_src,synth_cells,50930
 spicebush_src,timed_endpoints,39680
-spicebush_src,wire_length_um,498551
+spicebush_src,wire_length_um,498464
