@@ -59,8 +59,11 @@ the chains from an ``isp_in_data`` port to its stage-1 flop's D pin, at 68% cell
 chain, traced net by net for four bits, is five or six hold buffers, the port buffer and one
 more hold buffer (``isp_in_data[29]``: hold9748, hold6558, hold9749, hold5564, hold6559,
 input4161, hold6560, then the flop). The ISP inputs' minimum delay is 0 from the mean register
-arrival, and the stage-1 flops are clocked later than the mean, so each bit needs about 50 ps
-at FF; R5's database holds 5,422 BUFx2 hold buffers in all. The router cleared this field from
+arrival, and the stage-1 flops are clocked later than the mean: on R5's routed wires at FF (flow
+session, both corners loaded), bit 29's flop is clocked at 271.1 ps against the reference's
+226.7 ps, so without its hold buffers the path would miss hold by 38.8 ps (48.8 ps with the
+flow's 10 ps margin); its six hold buffers add 72.0 ps, and the path meets hold by 33.2 ps. R5's database holds 5,422 BUFx2 hold buffers in
+all. The router cleared this field from
 iteration 3 on, so it did not hold the route up, but it set the time of iterations 1 and 2.
 
 With both corners in one session on the extracted wires (``route:`` lines): SS setup +32.0 ps,
