@@ -93,8 +93,12 @@ the routing stage's first iteration (50% in 26 minutes) and stopped::
 on a scan-enable pin whose net the round had not touched. The stage caught the error, but the
 error's own text is only ``DRT-1231``, so it found no pin to unroute and stopped. The stage now
 reads the router's log back (``utl::teeStringBegin``), unroutes the named pins' nets and runs
-the router again (commit ``7e08eb5``); the parse was tried on that line, and the whole round has
-not been rerun. An ECO round on this design costs about as much as the router's first iteration,
+the router again (commit ``7e08eb5``). That stage was then run once more on a copy of R5's
+routed database, 6 threads, outside the make flow: the same round, the same DRT-1231 on the same
+pin 33 minutes in; the stage named the pin's net (``net994``), took its wires off and started the
+router again. The second router run had passed 40% of its first iteration with 809 violations
+open and no DRT-1231 when it was stopped, after 20 minutes, to end the session between runs. So
+the retry works up to there; whether the round ends clean is not known. An ECO round on this design costs about as much as the router's first iteration,
 which R5's earlier trial on R4's unfinished database also showed (20% in 29 minutes on 3
 threads, 21 GB, stopped to keep memory for R5).
 

@@ -96,8 +96,10 @@ off**:
   stage (`flow/eco.sh`, `flow/eco.tcl`), which repairs hold to 10 ps on the routed database and
   reroutes only the touched nets, ran on R5 and stopped 15 minutes into its router run on a pin
   without access point (DRT-1231) on a net it had not touched; the router names the pin only in
-  its log, which the stage now reads back to unroute that net and route again. That fix has not
-  run on the full design yet. Each ECO round's router sweeps the whole design (about an hour on
+  its log, which the stage now reads back to unroute that net and route again. On a copy of R5 the
+  fixed stage hit the same error on the same pin, unrouted its net and restarted the router, which
+  had passed 40% of its first iteration without the error when it was stopped to end the session;
+  no round has yet ended on the full design. Each ECO round's router sweeps the whole design (about an hour on
   8 threads), so the next run of it must start early in a session.
 - Clock-pin slew at TT is 60.9 ps on 6 of 9,356 pins, all on one leaf (`u_footprint`'s
   `out_reference` flops), whose buffer the tree stage left 40 um away because a dummy load on the
