@@ -89,16 +89,23 @@ proc sink_centre {sinks} {
   return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 
+# A leaf may also carry dummy loads (clkload*), which the tree builder adds
+# to balance it; they move with the leaf buffer. In R4 a leaf with one was
+# left out, and its buffer stayed 40 um from its 13 flops (67.0 ps at SS
+# on the routed wires).
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
   set sinks {}
+  set dummies {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[$iterm isClocked] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       lappend sinks $iterm
+    } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
     } else {
       set sinks {}
       break
@@ -106,13 +113,13 @@ foreach net [$block getNets] {
   }
   if {$driver ne "" && [llength $sinks] > 0
       && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    lappend leaves $driver $sinks
+    lappend leaves $driver $sinks $dummies
   }
 }
 set split_nets 0
 set split_buffers 0
 set moved 0
-foreach {driver sinks} $leaves {
+foreach {driver sinks dummies} $leaves {
   set parts [split_sinks $sinks]
   set buffer [$driver getInst]
   if {[llength $parts] < 2} {
@@ -120,6 +127,9 @@ foreach {driver sinks} $leaves {
     lassign [$buffer getLocation] buffer_x buffer_y
     if {abs($x - $buffer_x) + abs($y - $buffer_y) > $split_span / 2} {
       $buffer setLocation $x $y
+      foreach dummy $dummies {
+        $dummy setLocation $x $y
+      }
       incr moved
     }
     continue
@@ -129,6 +139,9 @@ foreach {driver sinks} $leaves {
   set net [$driver getNet]
   lassign [sink_centre [lindex $parts 0]] x y
   $buffer setLocation $x $y
+  foreach dummy $dummies {
+    $dummy setLocation $x $y
+  }
   foreach part [lrange $parts 1 end] {
     set copy [odb::dbInst_create $block $master clkbuf_split_$split_buffers]
     set copy_net [odb::dbNet_create $block clknet_split_$split_buffers]
@@ -238,7 +251,7 @@ report_clock_skew
 repair_timing -setup -setup_margin 0
 # Hold is repaired with 10 ps to spare, which routing and the ECO stage
 # can spend without a new pass of buffers.
-repair_timing -hold -hold_margin 10
+repair_hold 10
 
 # Legalization
 global_connect

@@ -180,7 +180,7 @@ if {$setup < 0} {
   repair_timing -setup -setup_margin 0
 }
 if {$hold < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
 }
 
 # repair_timing can leave hold endpoints it will not touch (RSZ-0064). Each

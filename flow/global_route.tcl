@@ -57,7 +57,7 @@ estimate_parasitics -global_routing
 # routed wires itself and may read a little worse than the router's
 # estimate; hold keeps the 10 ps of the earlier stages.
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 10
+repair_hold 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_timing.rpt

@@ -24,7 +24,7 @@ repair_timing -setup -setup_margin 0
 # between neighbouring flops have 10 to 20 ps of hold slack with ideal clocks,
 # and a 20 ps margin buffered nearly all of them before the tree has set the
 # real skew.
-repair_timing -hold -hold_margin 10
+repair_hold 10
 
 # Legalization
 detailed_placement

@@ -49,3 +49,17 @@ proc apply_settings {} {
   # Signals stay on M1 to M7. M8 and M9 carry power alone.
   set_routing_layers -signal M2-M7 -clock M2-M7
 }
+
+# Hold repair with the delay cells. The HB cells are barred with the other
+# fractional-drive cells, and repair_timing -hold then strings BUFx2 chains:
+# run R4's routed database held 5,422 of them, six cells a bit on the ISP
+# inputs, where 139 sat in one 6 x 6 um tile beside the south pins and half
+# of the router's markers after its third iteration lay around them. An HB4
+# cell gives about three BUFx2 delays at FF for two pins, so the delay cells
+# are freed for hold repair alone.
+proc repair_hold {margin} {
+  set cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+}
