@@ -25,9 +25,14 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
 
+# Inputs' minimum delay is input_min_delay where the mode file sets it (the flow's, for hold margin
+# on port paths) and 0 otherwise; outputs' is 0.
+if {![info exists input_min_delay]} { set input_min_delay 0 }
 proc set_port_delay {direction clock budget ports args} {
+  set min 0
+  if {$direction eq "input"} { set min [uplevel 1 {set input_min_delay}] }
   set_${direction}_delay {*}$clock -max $budget {*}$args $ports
-  set_${direction}_delay {*}$clock -min 0 -add_delay $ports
+  set_${direction}_delay {*}$clock -min $min -add_delay $ports
 }
 
 # Pixel input, west edge

@@ -28,8 +28,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Clock leaves
 # Sign-off holds every register and SRAM clock pin to 60 ps at TT. The flow
 # has no TT corner; on run R4's routed wires the worst pin read 67.0 ps at SS
-# and 61.8 ps at TT, so 55 ps at SS leaves about 4 ps under the limit.
-set clock_slew_target 55.0
+# and 61.8 ps at TT (R5's: 66.3 and 60.9 ps), a ratio of 0.92, so 60 ps at
+# SS is about 55 ps at TT, 5 ps under the limit.
+set clock_slew_target 60.0
 proc pin_slew {pin corner} {
   set vertex [lindex [$pin vertices] end]
   set slew 0.0
@@ -73,12 +74,14 @@ puts [format "eco: round %d in: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and
 # Hold is repaired to 10 ps, as in the earlier stages. With both corners in
 # one session, at_mean_arrival takes a reference register that sits about
 # 6 ps later at the fast corner than the one a fast-only session takes, so
-# input ports read that much more hold slack here than at sign-off. A round
-# is run for hold under 6 ps: each round's router sweeps the whole design
-# (an ECO route on R4's database ran as long as the routing stage's first
-# iteration), so a round is not spent on slack that sign-off does not miss.
+# input ports read that much more hold slack here than at sign-off; the flow
+# SDC takes 6 ps off their minimum delay to make up for it. A round is run
+# for hold under 0 ps under that SDC: each round's router sweeps the whole
+# design (on R5, 50 minutes for its first iteration and 44 for its second on
+# 8 threads, with DRT-1231 twice on untouched pins), so a round is not spent
+# on slack that sign-off does not miss.
 set hold_margin 10
-set hold_trigger 6
+set hold_trigger 0
 
 proc finish {status} {
   global in out
