@@ -268,3 +268,33 @@ named.
      - 0 router, 0 deck
      - 8,471
      - 07_clean_route.rst
+   * - R5 ECO
+     - 16af6bb (branch)
+     - ECO stage with the DRT-1231 retry on R5 through make: two DRT-1231 stops on untouched pins, 1,510 and 1,236 violations after the first two iterations of the second router run (50 and 44 minutes, 8 threads); stopped
+     - +32.0 (in)
+     - 0
+     - +2.3 (in)
+     - 0
+     - 
+     - 
+     - 08_release_flow.rst
+   * - R7
+     - 7bb2fcb
+     - ``make signoff`` from a clean clone: HB hold cells, leaf move with dummy loads, 6 ps input-port hold margin in the flow SDC; routed clean in 1 h 43 min (12 threads); ECO round stopped, final and views with ECO_SKIP=1
+     - +13.9
+     - 0
+     - -2.4
+     - 0
+     - 0 router
+     - 8,323
+     - 08_release_flow.rst
+   * - S5
+     - 7bb2fcb
+     - whole sign-off run on R7, both modes, SS/TT/FF: SIGNOFF FAIL, 26 checks pass; hold -2.4 ps at FF (1 endpoint, open), port skew 57.3 ps against 55.6 (fail)
+     - +50.9
+     - 0
+     - -2.4 at FF (1 endpoint)
+     - 
+     - 0 router, 0 deck
+     - 8,323
+     - 08_release_flow.rst

@@ -10,8 +10,8 @@ bus crosses it from south to north through two register stages.
 
 ![Layout](doc/layout.png)
 
-The picture, drawn by `scripts/floorplan_map.py` from a dump of run R5's routed database
-(`scripts/floorplan_dump.tcl`; R5 keeps R4's placement, and the picture is the same file), shows where the units sit: the eight banks in two quads of four
+The picture, drawn by `scripts/floorplan_map.py` from a dump of run R7's routed database
+(`scripts/floorplan_dump.tcl`), shows where the units sit: the eight banks in two quads of four
 with the delay memory at the east edge, the scheduler (orange) in the centre between the quads,
 the gather slots (blue) along the south and west, the filter (violet), the compositor (pink) in
 the north-east, the coordinate unit (teal) in the west, and both ISP register stages (green) at
@@ -19,41 +19,39 @@ their pins inside the ISP corridor, whose edges are dashed.
 
 ## Targets and results
 
-Figures come from the runs named in [runs/](runs/README.rst). The layout figures are run R5 and
-the whole sign-off run S4 on it (run record 07). R5 is R4's layout (flow of commit 93e24c9, the
-RTL of commit 3542822 with the reference copies) with its detailed route run to the end: zero
-violations after the router's twelfth iteration, 2 h 07 min on 12 threads. The stages before the
-detailed route are R4's, up to date by content, from `make route BUILD=... THREADS=8
-ROUTE_THREADS=12` at 93e24c9. The ECO stage stopped on a router error (since fixed, not rerun),
-so the final stage and views ran with `ECO_SKIP=1` from commit 7adb5b1 (93e24c9 with the ECO
-commits). S4 is `signoff run signoff/spicebush_src.toml -D build=... --record -j 12` from main
-at commit 7e08eb5, with the pending list cut to its hold and clock-slew rows (whose text was then
-rewritten with S4's figures); its figures are in runs/signoff.csv. Main differs from the flow of R5 in comments of `flow/setup.tcl` and
-`flow/route.tcl`, and in `flow/eco.tcl`'s handling of the router error, which R5 did not run.
+Figures come from the runs named in [runs/](runs/README.rst). The layout figures are run R7 and
+the whole sign-off run S5 on it (run record 08). R7 is `make signoff THREADS=8 ROUTE_THREADS=12`
+from a clean clone of main at commit 7bb2fcb with an empty build folder, through the detailed
+route (zero violations after the router's fourteenth iteration, 1 h 43 min on 12 threads). Its
+ECO round found one hold endpoint at -2.4 ps and was stopped, since its router sweeps the whole
+design for hours; the final stage and views then ran in the same clone with `ECO_SKIP=1`. S5 is
+`signoff run signoff/spicebush_src.toml -D build=... --record -j 12` from main at 7bb2fcb (its
+figures are in runs/signoff.csv). R7 is therefore not the release run. The earlier layout R5
+(flow of 93e24c9) and its sign-off run S4 are in run record 07.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), setup | 1,111 ps, slack >= 0 | +82.5 ps (sign-off, extracted; the flow read +32.0 ps with both corners in one session) | S4 on R5 |
-| sign-off setup, func SS / TT / FF | >= 0 | +82.5 / +174.0 / +222.7 ps; shift mode +386.1 ps at SS | S4 |
-| sign-off hold, func SS / TT / FF | >= 0 | **-1.7** / +1.7 / **-2.9** ps, one port path each (`scan_in[3]`, `scan_in[5]` into SI pins); the same in shift mode; every other endpoint met | S4 |
-| scheduler loop group and ISP stages group at SS, no exception | slack >= 0 | sched_loop +231.8 ps, isp_stages +157.9 ps (func SDC, extracted, no exception touches either) | `make own-checks` on R5 |
-| throughput without fills | >= 99.9% | 100.00% | `sustained`, S4 bench and gatesim |
+| core clock at SS (0.63 V, 100 C), setup | 1,111 ps, slack >= 0 | +50.9 ps (sign-off, extracted; the flow read +13.9 ps with both corners in one session) | S5 on R7 |
+| sign-off setup, func SS / TT / FF | >= 0 | +50.9 / +157.3 / +208.3 ps; shift mode +387.0 ps at SS | S5 |
+| sign-off hold, func SS / TT / FF | >= 0 | +13.9 / +6.6 / **-2.4** ps: one endpoint of 19,424 (`u_gather.flt_frac_x[4]` to `u_filter.compare_frac_x[4]`), the same in shift mode; the input ports now meet hold (S4 on R5 missed on `scan_in[3]` and `scan_in[5]`) | S5 |
+| scheduler loop group and ISP stages group at SS, no exception | slack >= 0 | sched_loop +176.3 ps, isp_stages +231.0 ps (func SDC, extracted, no exception touches either) | `make own-checks` on R7 |
+| throughput without fills | >= 99.9% | 100.00% | `sustained`, S5 bench and gatesim |
 | throughput with a fill beat every 8 cycles | >= 85% | 100.00% (worst case 87.3%) | `workload`, `fill_double_banks` |
-| cells | about 50,000 | 50,930 synthesized, 52,476 at placement, 59,894 routed | S4, R5 |
-| SLVT share of cells | <= 32% | 12.3% of the routed cells | `make own-checks` on R5 |
-| outline | 1.6:1 at 53% starting utilization, frozen | die 202.50 x 128.25 um (25,970.6 um2, goal met), core 198.18 x 123.93 um; 58.2% utilization routed | S4 |
-| signal layers | M1 to M7, M8 and M9 for power | as set, no net above M7 | S4 |
-| router violations | none | 0 violations, 0 shorts, 0 opens; 498,464 um of wire, 618,080 vias | S4, R5 |
-| clock-pin slew at TT (kit limit) | <= 60 ps | **60.9 ps**, 6 of 9,356 clock pins over, all on one leaf (S2: 61.8 ps, 8 pins) | S4 |
-| clock latency, skew, port skew | registers on port paths near the mean | 388.5 ps, 121.7 ps, 50.7 ps against 55.6 (passes) | S4 |
-| slew, capacitance at Liberty's and the SDC's limits | no violation | none | S4 |
-| power on the `workload` run (TT) | reported | 54.7 mW (SRAMs 40.2, clock 3.3, leakage 1.3) | S4 |
-| IR drop, static, SoC bump model (integration notes) | <= 3% per rail | VDD 1.75% (12.3 mV), VSS 1.59% | S4 |
-| DRC (kit deck on the GDS, 258 rules) | clean | clean | S4 |
-| LVS (metal traced to cell pins) | clean | clean: no short, no open | S4 |
-| equivalence, RTL match, gate-level bench, crossings, structure, coverage, mutants | pass | pass | S4 |
-| whole sign-off run, both modes, SS/TT/FF, extracted | SIGNOFF PASS | **SIGNOFF OPEN**, not signed off: 26 checks pass, and slack (hold, 2.9 ps) and clocks (slew, 0.9 ps) fail only under their rows of signoff/pending | S4 |
-| own checks on the final database | pass | scan flush (16 chains), reset X, path groups, SLVT share, outline: pass; clock slew: no -clock_path limit set, worst register clock pin 66.3 ps at SS | `make own-checks` on R5 |
+| cells | about 50,000 | 50,930 synthesized, 56,748 routed (2,188 HB4 hold cells) | S5, R7 |
+| SLVT share of cells | <= 32% | 13.0% of the routed cells | `make own-checks` on R7 |
+| outline | 1.6:1 at 53% starting utilization, frozen | die 202.50 x 128.25 um (25,970.6 um2, goal met), core 198.18 x 123.93 um; 57.6% utilization routed | S5 |
+| signal layers | M1 to M7, M8 and M9 for power | as set, no net above M7 | S5 |
+| router violations | none | 0 violations, 0 shorts, 0 opens; 475,074 um of wire, 586,307 vias | S5, R7 |
+| clock-pin slew at TT (kit limit) | <= 60 ps | 40.5 ps (S4 on R5: 60.9 ps, 6 pins over) | S5 |
+| clock latency, skew, port skew | port registers within the port skew limit of the mean | 387.0 ps, 138.0 ps, **57.3 ps against 55.6** (2 of 807 port registers over) | S5 |
+| slew, capacitance at Liberty's and the SDC's limits | no violation | none | S5 |
+| power on the `workload` run (TT) | reported | 53.9 mW (SRAMs 40.2, clock 3.4, leakage 1.3) | S5 |
+| IR drop, static, SoC bump model (integration notes) | <= 3% per rail | 1.75% (12.3 mV) | S5 |
+| DRC (kit deck on the GDS) | clean | clean | S5 |
+| LVS (metal traced to cell pins) | clean | clean: no short, no open | S5 |
+| equivalence, RTL match, gate-level bench, crossings, structure, coverage, mutants | pass | pass | S5 |
+| whole sign-off run, both modes, SS/TT/FF, extracted | SIGNOFF PASS | **SIGNOFF FAIL**, not signed off: 26 checks pass; slack fails on the one hold endpoint (open under signoff/pending) and clocks on port skew and on the clock-slew row of the pending list, which S5 no longer needs (both now rows of signoff/pending, the slew row removed) | S5 |
+| own checks on the final database | pass | scan flush (16 chains), reset X, path groups, SLVT share, outline: pass; clock slew: no -clock_path limit set, worst register clock pin 48.7 ps at SS | `make own-checks` on R7 |
 
 ### Sustained workload
 
@@ -71,7 +69,7 @@ after the 1,024 that fill the banks (1,577 in all).
 | `sustained` | RTL (bench) | cycles 3,163 to 7,162 | 2,000 | `nofill_throughput_pct 100.00` | >= 99.9% |
 | `sustained` | synthesized and final netlist (gatesim, four start states each) | the same | 2,000 | `nofill_throughput_pct 100.00` | >= 99.9% |
 
-These are run S4's (on R5's final netlist; S2 on R4 read the same). The same `workload` run gives the activity for the
+These are run S5's (on R7's final netlist; S4 on R5 read the same). The same `workload` run gives the activity for the
 power figure. The worst case of the specification's throughput section, two pixels in a row on
 one bank while fills arrive, is the bench's `fill_double_banks` run: 87.3%.
 
@@ -81,36 +79,32 @@ Closed: the specification and interface documents, the review table (with the re
 post-freeze changes), the RTL at full size with GATHER_DEPTH 5 and the reference copies, the
 self-checking testbench, coverage and mutants (in CI), the constraints by mode, the flow from RTL
 to GDS with its hand-off views (`make views`), and the frozen outline (die 202.50 x 128.25 um,
-checked by `make check-placed` and by the die-area goal). The layout R5 routes clean (zero
-router violations, zero shorts), and the whole sign-off run S4 on it passes routing, the kit's
-DRC deck, LVS, setup at every corner and mode, slew and capacitance, static IR (1.75% with the
-SoC bump model of the integration notes), power, the scan-chain flush and the two path groups.
-The causes of the first routes' trouble are in run record 06 (packed south pin fields, no cell
-padding, placement with `-skip_io`) and 07 (the detailed route run to its end).
+checked by `make check-placed` and by the die-area goal). The layout R7, made by the current flow
+from a clean clone, routes clean (zero router violations, zero shorts), and the whole sign-off
+run S5 on it passes routing, the kit's DRC deck, LVS, setup at every corner and mode, hold on
+every port path, clock-pin slew (40.5 ps at TT), slew and capacitance, static IR (1.75% with
+the SoC bump model of the integration notes), power, the scan-chain flush and the two path
+groups. The causes of the first routes' trouble are in run record 06 (packed south pin fields,
+no cell padding, placement with `-skip_io`), 07 (the detailed route run to its end) and 08 (the
+ECO route's cost, and the hold and clock-tree fixes moved ahead of the router).
 
 Open, in this order (each a row of signoff/pending with its figure). **The block is not signed
 off**:
 
-- Hold at sign-off misses by 1.7 ps at SS and 2.9 ps at FF on one port path each (`scan_in[3]`,
-  `scan_in[5]` into an SI pin), where the flow's two-corner session read +2.3 ps at FF. The ECO
-  stage (`flow/eco.sh`, `flow/eco.tcl`), which repairs hold to 10 ps on the routed database and
-  reroutes only the touched nets, ran on R5 and stopped 15 minutes into its router run on a pin
-  without access point (DRT-1231) on a net it had not touched; the router names the pin only in
-  its log, which the stage now reads back to unroute that net and route again. On a copy of R5 the
-  fixed stage hit the same error on the same pin, unrouted its net and restarted the router, which
-  had passed 40% of its first iteration without the error when it was stopped to end the session;
-  no round has yet ended on the full design. Each ECO round's router sweeps the whole design (about an hour on
-  8 threads), so the next run of it must start early in a session.
-- Clock-pin slew at TT is 60.9 ps on 6 of 9,356 pins, all on one leaf (`u_footprint`'s
-  `out_reference` flops), whose buffer the tree stage left 40 um away because a dummy load on the
-  net kept it out of the leaf move. The ECO stage moves such a buffer (seen in R5's stopped
-  round), and run R6 (record 07) fixes the tree stage itself, up to global route so far.
-- Run R6 also frees the HB delay cells for hold repair. R5 carries 5,422 BUFx2 hold buffers, six
-  or seven on each ISP input bit traced, and half of the router's markers after its third iteration
-  lay among them at the south pins; R6 holds 2,127 HB4 cells instead, with 3,200 fewer cells and
-  4% less wire at global route. Its detailed route has not run.
-- The release run (`make signoff` from a clean checkout, with `--release`) has not been made,
-  since nothing may be open for it.
+- Hold at FF misses by 2.4 ps on one internal endpoint (`u_gather.flt_frac_x[4]` to
+  `u_filter.compare_frac_x[4]`), whose capture flop is clocked 63 ps after the launch flop; the
+  flow's routed report reads the same -2.4 ps. The ECO round repairs it with hold buffers, but
+  on this design each ECO route sweeps the whole die: on R5 its first two iterations took 50 and
+  44 minutes on 8 threads, and the router stopped twice on untouched pins without access point
+  (DRT-1231), each stop starting it again (run record 08). A repair that needs no new routing,
+  or a hold margin that survives routing at the global-route stage, has not been tried.
+- Port skew at SS is 57.3 ps against 55.6 ps on 2 of 807 port registers (a gather quad flop at
+  444.3 ps against a mean of 387.0 ps). R7's tree stage splits and moves about three times as
+  many leaves as R5's, and the register spread at SS rose from 121.7 to 138.0 ps; S4 on R5 read
+  50.7 ps. Not yet repaired.
+- The integration notes' clock table, IR and power figures are still R5's and S4's.
+- The release run (`make signoff` from a clean checkout to its end, and `--release`) has not been
+  made: R7 is that command's run up to the ECO stage, with the rest made with `ECO_SKIP=1`.
 
 ## RTL freeze
 
