@@ -50,7 +50,7 @@ figures are in runs/signoff.csv). R7 is therefore not the release run. The earli
 | DRC (kit deck on the GDS) | clean | clean | S5 |
 | LVS (metal traced to cell pins) | clean | clean: no short, no open | S5 |
 | equivalence, RTL match, gate-level bench, crossings, structure, coverage, mutants | pass | pass | S5 |
-| whole sign-off run, both modes, SS/TT/FF, extracted | SIGNOFF PASS | **SIGNOFF FAIL**, not signed off: 26 checks pass; slack fails on the one hold endpoint (open under signoff/pending) and clocks on port skew and on the clock-slew row of the pending list, which S5 no longer needs (both now rows of signoff/pending, the slew row removed) | S5 |
+| whole sign-off run, both modes, SS/TT/FF, extracted | SIGNOFF PASS | **SIGNOFF FAIL**, not signed off: 26 checks pass; slack is open on the one hold endpoint, and clocks fails on port skew and on the pending list's clock-slew row, under which nothing failed any more. The port-skew miss is now a row of signoff/pending, and the slew row is removed | S5 |
 | own checks on the final database | pass | scan flush (16 chains), reset X, path groups, SLVT share, outline: pass; clock slew: no -clock_path limit set, worst register clock pin 48.7 ps at SS | `make own-checks` on R7 |
 
 ### Sustained workload
