@@ -36,7 +36,7 @@ route. The router, 8 threads, from ``5_eco.log``:
        untouched pin, at 40%; the stage unrouted ``u_gather._01199_`` and started attempt 3
      - 6 minutes
    * - attempt 3
-     - stopped by hand in its first minutes
+     - the stage was ended in its first minutes
      -
 
 Pin access itself found an access point for every pin (``#stdCellPinNoAp = 0`` in both the
@@ -44,7 +44,7 @@ routing stage's and the ECO's logs); the error came later, inside the router's i
 pins of cells the round had not moved. The router read the guides of every net (575,730) and
 assigned tracks to all of them, and each of its first iterations swept the whole die, so one
 ECO route here costs what the routing stage's first iterations cost, and each DRT-1231 starts
-it from the beginning. At two DRT-1231 stops in one round, a round that reaches its end would
+it from the beginning. At two DRT-1231 stops in one round, a round that reaches its end would, by that rate,
 take three hours or more, and the release run must repeat it. The round was stopped, and the
 two misses it was to repair were taken back to the stages that make them.
 
