@@ -182,7 +182,119 @@ if {$slews > 0 || $capacitances > 0} {
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0
 }
-if {$hold < $hold_margin} {
+
+# Hold by threshold-voltage swap
+# An LVT or SLVT buffer, inverter or delay cell on a hold path is swapped for
+# its RVT twin. (The other RVT libraries are not read: the kit's fast and slow
+# RVT files of the simple cells disagree on the XOR and half-adder arcs, so the
+# two-corner session cannot time them.) In the kit's
+# LEF the three views of a cell differ only in the Vt implant layer, so the
+# routed wires stay and nothing is routed again, while the cell is slower. In
+# run R7 one endpoint of 19,424 missed hold by 2.4 ps after routing, through
+# an INVx1 and a BUFx2 of fanout 10, and a round of hold buffers costs a
+# whole-design route. Each endpoint under the trigger has the cells of its
+# worst hold path tried one at a time, and the swap that gains it
+# the most is kept, as long as every setup path through the cell keeps
+# swap_setup_floor at the slow corner; this repeats until the endpoint meets
+# the margin or no swap helps. Launch registers and clock cells are not
+# swapped.
+set swap_setup_floor 10.0
+# The timer's pin for a database pin
+proc iterm_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no timer pin for $name"
+  }
+  return $pin
+}
+set vt_swapped {}
+proc rvt_twin {master_name} {
+  if {![regexp {^((INV|BUF|HB)[^_]*_ASAP7_75t_)(L|SL)$} $master_name - stem]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${stem}R]
+}
+proc pin_slack {pin side} {
+  set slack [get_property $pin slack_$side]
+  if {![string is double -strict $slack]} {
+    error "eco: cannot read the $side slack of [get_full_name $pin]: '$slack'"
+  }
+  return $slack
+}
+# Worst setup slack through a cell, at its output pins
+proc cell_setup_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [iterm_pin $iterm]
+    set worst [expr {min($worst, [pin_slack $pin max])}]
+  }
+  return $worst
+}
+proc swap_candidates {endpoint} {
+  set path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
+  set candidates {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master]} continue
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    if {[rvt_twin $master] eq "NULL"} continue
+    lappend candidates $inst
+  }
+  return [lsort -unique $candidates]
+}
+proc hold_swaps {trigger margin floor} {
+  global vt_swapped
+  set swaps 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $trigger] {
+    set endpoint [get_property $path endpoint]
+    set name [get_full_name $endpoint]
+    while {[set slack [pin_slack $endpoint min]] < $margin} {
+      set best ""
+      set best_slack $slack
+      foreach inst [swap_candidates $endpoint] {
+        set master [$inst getMaster]
+        $inst swapMaster [rvt_twin [$master getName]]
+        set gained [pin_slack $endpoint min]
+        set setup [cell_setup_slack $inst]
+        $inst swapMaster $master
+        if {$gained > $best_slack && $setup >= $floor} {
+          set best $inst
+          set best_slack $gained
+        }
+      }
+      if {$best eq ""} {
+        puts [format "eco: hold endpoint %s at %.1f ps: no swap helps" $name $slack]
+        break
+      }
+      set from [[$best getMaster] getName]
+      $best swapMaster [rvt_twin $from]
+      dict set vt_swapped [$best getName] $from
+      incr swaps
+      puts [format "eco: hold endpoint %s: %s %s to %s, %.1f to %.1f ps" \
+        $name [$best getName] $from [[$best getMaster] getName] $slack $best_slack]
+    }
+  }
+  return $swaps
+}
+if {$hold < $hold_trigger} {
+  set swaps [hold_swaps $hold_trigger $hold_margin $swap_setup_floor]
+  # read from the worst path, not the timer's worst-slack figure (see below)
+  set hold 1e30
+  foreach path [find_timing_paths -path_delay min] {
+    set hold [expr {min($hold, [get_property $path slack])}]
+  }
+  puts [format "eco: %d cells swapped to RVT for hold, hold WNS now %.1f ps" $swaps $hold]
+}
+
+# Hold by delay cells, where the swaps left an endpoint under the trigger
+if {$hold < $hold_trigger} {
   repair_hold $hold_margin
 }
 
@@ -205,7 +317,7 @@ proc hold_endpoints {margin} {
   return [lsort -unique $pins]
 }
 set delays 0
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$hold < $hold_trigger && $pass <= 4} {incr pass} {
   set pins [hold_endpoints $hold_margin]
   if {[llength $pins] == 0} break
   puts "eco: pass $pass, [llength $pins] register pins under the hold margin"
@@ -246,6 +358,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
     if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    if {[dict exists $vt_swapped $name]
+        && [dict get $before $name] eq [list [dict get $vt_swapped $name] [$inst getLocation]]} continue
     incr changed
   } else {
     incr added
@@ -270,11 +384,35 @@ proc destroy_wires {nets} {
 }
 set rerouted [destroy_wires $nets]
 puts "eco: $added cells added, $changed resized or moved, [dict size $nets] nets to route, $rerouted of them had wires"
+proc report_out {} {
+  global round
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: round %d out: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $round $corner \
+      [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $corner min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  report_checks -scenes slow -path_delay max -digits 1
+  report_checks -scenes fast -path_delay min -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 if {$added == 0 && $changed == 0 && $markers == 0} {
-  # Nothing could be changed: the round ends with the input as it was.
-  file copy -force $in.odb $out.odb
+  if {[dict size $vt_swapped] == 0} {
+    # Nothing could be changed: the round ends with the input as it was.
+    file copy -force $in.odb $out.odb
+    file copy -force $in.spef $out.spef
+    finish stuck
+    exit
+  }
+  # Only Vt swaps: the wires, and so the parasitics, are those of the input.
+  # The timer's worst slack read wrongly in this session after the swaps
+  # (-435.6 ps of setup on R7, where report_checks and a session of its own
+  # read +13.9 ps), so the next round, in a new session, reads the figures.
+  write_db $out.odb
   file copy -force $in.spef $out.spef
-  finish stuck
+  finish repaired
   exit
 }
 
@@ -316,19 +454,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out.spef
 read_spef -corner slow $out.spef
 read_spef -corner fast $out.spef
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "eco: round %d out: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $round $corner \
-    [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
-    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-    [expr {1e12 * [sta::worst_slack_scene $corner min]}] \
-    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
-}
 set clock_nets [slow_clock_nets $clock_slew_target]
 dict for {name entry} $clock_nets {
   puts [format "eco: round %d out: clock net %s still %.1f ps at %s" $round $name [lindex $entry 1] [lindex $entry 2]]
 }
-report_checks -scenes slow -path_delay max -digits 1
-report_checks -scenes fast -path_delay min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_out
 finish repaired

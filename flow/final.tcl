@@ -5,9 +5,11 @@ read_db $flow_dir/5_eco.odb
 apply_settings
 
 # Fill
-# Plain fillers only, in both flavours. Decap cells placed after routing can
-# break the spacing to wires already on M1.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Plain fillers only, in each Vt flavour, since the filler placement matches
+# each gap's implant (RVT for the ECO stage's hold swaps). Decap cells placed
+# after routing can break the spacing to wires already on M1.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
 report_design_area
@@ -35,6 +37,7 @@ set lefs [list \
   $platform/lef/asap7_tech_1x_201209.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform/lef/fakeram_256x64.lef \
   $platform/lef/fakeram_32x46.lef]
 set template [open $platform/KLayout/asap7.lyt]
@@ -55,7 +58,7 @@ set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz \
   -rd design_name=spicebush_src \
   -rd in_def=$flow_dir/6_final.def \
-  -rd "in_files=$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds" \
+  -rd "in_files=$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds" \
   -rd seal_file= \
   -rd out_file=$flow_dir/6_final.gds \
   -rd tech_file=$flow_dir/klayout.lyt \

@@ -9,6 +9,9 @@ source $platform/liberty_suppressions.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+# RVT is read for the ECO stage's hold swaps alone (flow/eco.tcl); every
+# stage keeps it out of its own repairs with set_dont_use.
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_32x46.lef
 
@@ -22,7 +25,9 @@ foreach {corner process} {slow SS fast FF} {
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
   }
-  # The SDC drives every input from an RVT buffer, which the flow itself never uses.
+  # The SDC drives every input from an RVT buffer, and the ECO stage swaps
+  # buffers and inverters on hold paths for their RVT twins; no other stage
+  # uses RVT.
   read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${process}_nldm_220122.lib.gz
   read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
   read_liberty -corner $corner $platform/lib/NLDM/fakeram_32x46.lib

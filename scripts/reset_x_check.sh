@@ -25,8 +25,10 @@ mkdir -p "$work"
 # Cell models from the Liberty functions
 # read_liberty turns each function into gates and each ff group into an
 # always block. It leaves out the clock gate, which the testbench models.
-libs=$(ls "$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_SS_nldm_*.lib* 2> /dev/null | grep -v FAKE)
-[ $(echo "$libs" | wc -w) -eq 10 ] || fail "expected 10 Liberty files under $PLATFORM_DIR/lib/NLDM, found: $libs"
+# The RVT buffers and inverters are those that the ECO stage may swap in for hold.
+libs=$(ls "$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_SS_nldm_*.lib* \
+  "$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib* 2> /dev/null | grep -v FAKE)
+[ $(echo "$libs" | wc -w) -eq 11 ] || fail "expected 11 Liberty files under $PLATFORM_DIR/lib/NLDM, found: $libs"
 yosys -q -l "$work/models.log" \
   -p "read_liberty -ignore_miss_func -ignore_miss_dir $(echo $libs); write_verilog -noattr $work/cell_models.v" \
   > /dev/null 2>&1 || fail "yosys could not build the cell models, see $work/models.log"
