@@ -245,8 +245,164 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Repair
 estimate_parasitics -placement
+
+# Port registers
+# Sign-off holds every register on a port path to within 5% of the period
+# (55.6 ps) of the mean register clock arrival, at every corner. In sign-off
+# S5 on run R7 two scan-chain ends in one gather quad (quad[6] and quad[8] of
+# slot 2, row 1, column 1, two buffer levels under their gate and four tree
+# delay buffers above it) read 57.3 ps past the mean at SS. This stage's
+# estimate on R7 followed sign-off's over all 808 port registers (correlation
+# 0.994, slope 1.04) but read about 27 ps later against the mean: 86.4 ps for
+# the two quad flops, and 50 to 59 ps for the ISP and pixel-input registers
+# that sign-off read at 25 to 35 ps. Their leaf buffer costs 44 to 49 ps,
+# mostly its own delay: a copy of it for the flop alone, at the flop or at
+# the net above, gained 3 to 14 ps, and the flop hung on the net above came
+# 42 ps earlier but read 72.8 ps of clock slew at SS on that net's long
+# wires. Their clock gate, though, is clocked through one of the tree
+# builder's delay buffers (delaybuf_15, 25 ps), which balanced the gate's
+# branch before the leaf splits above made it later; taking the gate off it
+# brought the flops to 57 ps here. So where a port register is more than
+# port_late ps past the mean at the slow corner here (about 40 ps at
+# sign-off, 15 ps inside the limit), and its branch comes through a clock gate
+# clocked by a delay buffer, the gate is moved onto that buffer's input net,
+# which takes the delay off the whole gated group. No register or gate is
+# moved across a clock gate. Repair and routing follow, as for every other
+# register.
+set port_late 65.0
+# The timer's pin for a database pin
+proc iterm_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no timer pin for $name"
+  }
+  return $pin
+}
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {clk pclk scan_en}} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      dict set registers [$inst getName] $inst
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 1000000 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      dict set registers [$inst getName] $inst
+    }
+  }
+  set pins {}
+  dict for {name inst} $registers {
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+proc rise_arrival {iterm} {
+  set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "cts: cannot read the clock arrival of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: '$arrival'"
+  }
+  return $arrival
+}
+proc report_port_registers {tag pins} {
+  foreach clock {clk pclk} {
+    set mean [mean_clock_arrival $clock slow]
+    set low 1e30
+    set high -1e30
+    set count 0
+    foreach iterm $pins {
+      if {[get_name [get_property [iterm_pin $iterm] clocks]] ne $clock} continue
+      set offset [expr {[rise_arrival $iterm] - $mean}]
+      if {$offset < $low} {
+        set low $offset
+        set earliest [[$iterm getInst] getName]
+      }
+      if {$offset > $high} {
+        set high $offset
+        set latest [[$iterm getInst] getName]
+      }
+      incr count
+    }
+    puts [format "cts: %s %d %s port registers from %+.1f ps (%s) to %+.1f ps (%s) of the mean %.1f ps at SS" \
+      $tag $count $clock $low $earliest $high $latest $mean]
+  }
+}
+set port_pins [port_registers]
+report_port_registers before $port_pins
+set port_moves 0
+# The driving cell of a clock net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set moved_gates {}
+foreach clock {clk pclk} {
+  set mean [mean_clock_arrival $clock slow]
+  foreach iterm $port_pins {
+    if {[get_name [get_property [iterm_pin $iterm] clocks]] ne $clock} continue
+    set offset [expr {[rise_arrival $iterm] - $mean}]
+    if {$offset <= $port_late} continue
+    set name [[$iterm getInst] getName]
+    # up through the tree's buffers to the clock gate
+    set gate ""
+    set net [$iterm getNet]
+    while {[set driver [net_driver $net]] ne ""} {
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gate [$driver getInst]
+        break
+      }
+      if {![string match BUF* $master]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$gate eq ""} {
+      puts [format "cts: port register %s %+.1f ps of the mean is behind no clock gate, left" $name $offset]
+      continue
+    }
+    if {[dict exists $moved_gates [$gate getName]]} continue
+    set gate_clock [$gate findITerm CLK]
+    set delay [net_driver [$gate_clock getNet]]
+    if {$delay eq "" || ![string match delaybuf* [[$delay getInst] getName]]} {
+      puts [format "cts: port register %s %+.1f ps of the mean: its gate %s is not clocked by a delay buffer, left" \
+        $name $offset [$gate getName]]
+      continue
+    }
+    set above [[[$delay getInst] findITerm A] getNet]
+    $gate_clock disconnect
+    $gate_clock connect $above
+    dict set moved_gates [$gate getName] 1
+    incr port_moves
+    puts [format "cts: port register %s %+.1f ps of the mean: its gate %s moved off delay buffer %s onto %s" \
+      $name $offset [$gate getName] [[$delay getInst] getName] [$above getName]]
+  }
+}
+estimate_parasitics -placement
+report_port_registers after $port_pins
+puts "cts: $port_moves clock gates moved off a delay buffer for their port registers"
+
+# Repair
 report_clock_skew
 repair_timing -setup -setup_margin 0
 # Hold is repaired with 10 ps to spare, which routing and the ECO stage
