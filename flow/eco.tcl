@@ -60,7 +60,34 @@ proc slow_clock_nets {target} {
 }
 
 # Violations left by routing
-set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+# Setup from scan_en is left out of the round's setup figure and trigger. The
+# flow SDC times scan_en at the core period with no outside delay, while
+# sign-off holds it at 0 in the func mode and times it in the shift mode
+# alone, at 5,000 ps with 40% of the period outside. In run R8's global route
+# the only 27 setup endpoints under 0 ps (-8.2 ps the worst) were scan_en
+# paths to SE pins, and the next worst path +8.4 ps; a round started for
+# them would cost a whole-design route for no sign-off miss.
+proc setup_without_scan_enable {} {
+  set worst [expr {1e12 * [sta::worst_slack_cmd max]}]
+  if {$worst >= 0} {
+    return $worst
+  }
+  # the worst of the other paths, looked for under widening bounds
+  foreach bound {0 50 200 1e6} {
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $bound] {
+      if {[get_full_name [get_property $path startpoint]] eq "scan_en"} continue
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    if {$worst < 1e30} {
+      return $worst
+    }
+  }
+  error "eco: no setup path but from scan_en"
+}
+set setup_all [expr {1e12 * [sta::worst_slack_cmd max]}]
+set setup [setup_without_scan_enable]
 set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
 set slews [sta::max_slew_violation_count]
 set capacitances [sta::max_capacitance_violation_count]
@@ -68,8 +95,8 @@ set report [open $::env(ECO_IN_DRC)]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 set clock_nets [slow_clock_nets $clock_slew_target]
-puts [format "eco: round %d in: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations, %d DRC markers, %d clock nets over %.0f ps at SS" \
-  $round $setup $hold $slews $capacitances $markers [dict size $clock_nets] $clock_slew_target]
+puts [format "eco: round %d in: setup WNS %.1f ps (%.1f ps with scan_en), hold WNS %.1f ps, %d slew and %d capacitance violations, %d DRC markers, %d clock nets over %.0f ps at SS" \
+  $round $setup $setup_all $hold $slews $capacitances $markers [dict size $clock_nets] $clock_slew_target]
 
 # Hold is repaired to 10 ps, as in the earlier stages. With both corners in
 # one session, at_mean_arrival takes a reference register that sits about
