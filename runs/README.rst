@@ -298,3 +298,33 @@ named.
      - 0 router, 0 deck
      - 8,323
      - 08_release_flow.rst
+   * - S6
+     - efb6875
+     - sign-off checks drc, lvs, slack and clocks only, on R7 with the ECO stage's Vt swap (2 cells to RVT): hold met, DRC and LVS clean with the RVT cells, port skew still open
+     - +50.9
+     - 0
+     - +3.0 at FF
+     - 
+     - 0 deck
+     - 
+     - 09_vt_swap_and_port_gate.rst
+   * - R8
+     - 0209a65, 1fd778a
+     - release run: ``make signoff`` from a clean clone (fast-forwarded to 1fd778a during the detailed route); tree stage moved one gather quad gate off a delay buffer; routed clean in 2 h 06 min (12 threads); ECO round swapped one inverter to RVT, no route; final, views, sign-off, own checks
+     - +10.6 (flow, routed)
+     - 0
+     - +0.1 (flow, after the swap)
+     - 0
+     - 0 router
+     - 8,319
+     - 09_vt_swap_and_port_gate.rst
+   * - S7
+     - 1fd778a
+     - whole sign-off run on R8 inside ``make signoff``, both modes, SS/TT/FF: SIGNOFF PASS, 28 checks pass, pending list empty
+     - +47.3
+     - 0
+     - +0.094 at FF (SRAM chip enable, typical-only view)
+     - 
+     - 0 router, 0 deck
+     - 8,319
+     - 09_vt_swap_and_port_gate.rst

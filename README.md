@@ -10,48 +10,48 @@ bus crosses it from south to north through two register stages.
 
 ![Layout](doc/layout.png)
 
-The picture, drawn by `scripts/floorplan_map.py` from a dump of run R7's routed database
-(`scripts/floorplan_dump.tcl`), shows where the units sit: the eight banks in two quads of four
-with the delay memory at the east edge, the scheduler (orange) in the centre between the quads,
-the gather slots (blue) along the south and west, the filter (violet), the compositor (pink) in
-the north-east, the coordinate unit (teal) in the west, and both ISP register stages (green) at
-their pins inside the ISP corridor, whose edges are dashed.
+The picture, drawn by `scripts/floorplan_map.py` from a dump of the release run R8's routed
+database after its ECO stage (`scripts/floorplan_dump.tcl`), shows where the units sit: the eight
+banks in two quads of four with the delay memory at the east edge, the scheduler (orange) in the
+centre between the quads, the gather slots (blue) along the south and west, the filter (violet),
+the compositor (pink) in the north-east, the coordinate unit (teal) in the west, and both ISP
+register stages (green) at their pins inside the ISP corridor, whose edges are dashed.
 
 ## Targets and results
 
-Figures come from the runs named in [runs/](runs/README.rst). The layout figures are run R7 and
-the whole sign-off run S5 on it (run record 08). R7 is `make signoff THREADS=8 ROUTE_THREADS=12`
-from a clean clone of main at commit 7bb2fcb with an empty build folder, through the detailed
-route (zero violations after the router's fourteenth iteration, 1 h 43 min on 12 threads). Its
-ECO round found one hold endpoint at -2.4 ps and was stopped, since its router sweeps the whole
-design for hours; the final stage and views then ran in the same clone with `ECO_SKIP=1`. S5 is
-`signoff run signoff/spicebush_src.toml -D build=... --record -j 12` from main at 7bb2fcb (its
-figures are in runs/signoff.csv). R7 is therefore not the release run. The earlier layout R5
-(flow of 93e24c9) and its sign-off run S4 are in run record 07.
+**Release 1.0: signed off.** The figures come from the release run R8 (run record 09), `make
+signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` from a clean clone of main with an
+empty build folder: RTL to GDS with the ECO stage, the hand-off views, the whole sign-off run
+(called S7 in [runs/](runs/README.rst)) and the own scripts. The clone was made at commit 0209a65
+and brought to commit 1fd778a by a fast-forward during the detailed route, before the ECO stage
+began; 1fd778a changes only `flow/eco.tcl`, so every stage ran on the inputs of 1fd778a. The
+sign-off run ended `SIGNOFF PASS spicebush_src: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`, with signoff/pending empty. Its figures are in
+runs/signoff.csv.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C), setup | 1,111 ps, slack >= 0 | +50.9 ps (sign-off, extracted; the flow read +13.9 ps with both corners in one session) | S5 on R7 |
-| sign-off setup, func SS / TT / FF | >= 0 | +50.9 / +157.3 / +208.3 ps; shift mode +387.0 ps at SS | S5 |
-| sign-off hold, func SS / TT / FF | >= 0 | +13.9 / +6.6 / **-2.4** ps: one endpoint of 19,424 (`u_gather.flt_frac_x[4]` to `u_filter.compare_frac_x[4]`), the same in shift mode; the input ports now meet hold (S4 on R5 missed on `scan_in[3]` and `scan_in[5]`) | S5 |
-| scheduler loop group and ISP stages group at SS, no exception | slack >= 0 | sched_loop +176.3 ps, isp_stages +231.0 ps (func SDC, extracted, no exception touches either) | `make own-checks` on R7 |
-| throughput without fills | >= 99.9% | 100.00% | `sustained`, S5 bench and gatesim |
+| core clock at SS (0.63 V, 100 C), setup | 1,111 ps, slack >= 0 | +47.3 ps (sign-off, extracted; worst `fill_tvalid` to the fill gate's enable) | S7 on R8 |
+| sign-off setup, func SS / TT / FF | >= 0 | +47.3 / +145.0 / +197.9 ps; shift mode +382.9 ps at SS | S7 |
+| sign-off hold, func SS / TT / FF | >= 0 | +23.0 / +12.5 / **+0.1** ps, the same in shift mode. The FF figure (0.094 ps) is `u_sched.pending[3]` to the chip enable of `u_bank1.u_ram`, whose hold constraint comes from the SRAM's typical-only view with its 10% derate: an estimate, met by a tenth of a picosecond | S7 |
+| scheduler loop group and ISP stages group at SS, no exception | slack >= 0 | sched_loop +186.9 ps, isp_stages +233.3 ps (func SDC, extracted, no exception touches either) | `make own-checks` on R8 |
+| throughput without fills | >= 99.9% | 100.00% | `sustained`, S7 bench and gatesim |
 | throughput with a fill beat every 8 cycles | >= 85% | 100.00% (worst case 87.3%) | `workload`, `fill_double_banks` |
-| cells | about 50,000 | 50,930 synthesized, 56,748 routed (2,188 HB4 hold cells) | S5, R7 |
-| SLVT share of cells | <= 32% | 13.0% of the routed cells | `make own-checks` on R7 |
-| outline | 1.6:1 at 53% starting utilization, frozen | die 202.50 x 128.25 um (25,970.6 um2, goal met), core 198.18 x 123.93 um; 57.6% utilization routed | S5 |
-| signal layers | M1 to M7, M8 and M9 for power | as set, no net above M7 | S5 |
-| router violations | none | 0 violations, 0 shorts, 0 opens; 475,074 um of wire, 586,307 vias | S5, R7 |
-| clock-pin slew at TT (kit limit) | <= 60 ps | 40.5 ps (S4 on R5: 60.9 ps, 6 pins over) | S5 |
-| clock latency, skew, port skew | port registers within the port skew limit of the mean | 387.0 ps, 138.0 ps, **57.3 ps against 55.6** (2 of 807 port registers over) | S5 |
-| slew, capacitance at Liberty's and the SDC's limits | no violation | none | S5 |
-| power on the `workload` run (TT) | reported | 53.9 mW (SRAMs 40.2, clock 3.4, leakage 1.3) | S5 |
-| IR drop, static, SoC bump model (integration notes) | <= 3% per rail | 1.75% (12.3 mV) | S5 |
-| DRC (kit deck on the GDS) | clean | clean | S5 |
-| LVS (metal traced to cell pins) | clean | clean: no short, no open | S5 |
-| equivalence, RTL match, gate-level bench, crossings, structure, coverage, mutants | pass | pass | S5 |
-| whole sign-off run, both modes, SS/TT/FF, extracted | SIGNOFF PASS | **SIGNOFF FAIL**, not signed off: 26 checks pass; slack is open on the one hold endpoint, and clocks fails on port skew and on the pending list's clock-slew row, under which nothing failed any more. The port-skew miss is now a row of signoff/pending, and the slew row is removed | S5 |
-| own checks on the final database | pass | scan flush (16 chains), reset X, path groups, SLVT share, outline: pass; clock slew: no -clock_path limit set, worst register clock pin 48.7 ps at SS | `make own-checks` on R7 |
+| cells | about 50,000 | 50,930 synthesized (47,140 logic cells, 9,356 registers), 56,703 placed (2,107 HB hold cells, one RVT cell from the ECO stage's swap) | S7, R8 |
+| SLVT share of cells | <= 32% | 13.0% of the placed cells (7,395 of 56,703; one RVT cell) | `make own-checks` on R8 |
+| outline | 1.6:1 at 53% starting utilization, frozen | die 202.50 x 128.25 um (25,970.6 um2, goal met), core 198.18 x 123.93 um; 57.6% utilization routed | S7 |
+| signal layers | M1 to M7, M8 and M9 for power | as set, no net above M7 | S7 |
+| router violations | none | 0 violations, 0 shorts, 0 opens; 475,333 um of wire, 585,367 vias; the detailed route took 2 h 06 min on 12 threads (nine iterations, 24.2 GB peak) | S7, R8 |
+| clock-pin slew at TT (kit limit) | <= 60 ps | 33.9 ps, none over | S7 |
+| clock latency, skew, port skew | port registers within 5% of the period (55.6 ps) of the mean | 388.4 ps, 136.8 ps, 44.5 ps at SS (`u_sched.gen_slot[0].address[45]`, early); 32.2 ps at TT, 25.4 ps at FF | S7 |
+| slew, capacitance at Liberty's and the SDC's limits | no violation | none (worst slew 306.8 ps against 320) | S7 |
+| power on the `workload` run (TT) | reported | 53.9 mW (SRAMs 40.2, clock 3.4, leakage 1.3) | S7 |
+| IR drop, static, SoC bump model (integration notes) | <= 3% per rail | 1.75% (12.3 mV) VDD, 1.59% (11.1 mV) VSS, at the delay memory | S7 |
+| DRC (kit deck on the GDS) | clean | clean (258 rules, on 55 of the die's 273 windows as the command draws them) | S7 |
+| LVS (metal traced to cell pins) | clean | clean: no short, no open | S7 |
+| equivalence, RTL match, gate-level bench, crossings, structure, coverage, mutants | pass | pass | S7 |
+| whole sign-off run, both modes, SS/TT/FF, extracted | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass | S7 |
+| own checks on the final database | pass | scan flush (16 chains, 694 shifts), reset X, path groups, SLVT share, outline: pass; clock slew: no -clock_path limit set, worst register clock pin 38.8 ps at SS | `make own-checks` on R8 |
 
 ### Sustained workload
 
@@ -69,7 +69,7 @@ after the 1,024 that fill the banks (1,577 in all).
 | `sustained` | RTL (bench) | cycles 3,163 to 7,162 | 2,000 | `nofill_throughput_pct 100.00` | >= 99.9% |
 | `sustained` | synthesized and final netlist (gatesim, four start states each) | the same | 2,000 | `nofill_throughput_pct 100.00` | >= 99.9% |
 
-These are run S5's (on R7's final netlist; S4 on R5 read the same). The same `workload` run gives the activity for the
+These are run S7's (on R8's final netlist; S5 on R7 and S4 on R5 read the same). The same `workload` run gives the activity for the
 power figure. The worst case of the specification's throughput section, two pixels in a row on
 one bank while fills arrive, is the bench's `fill_double_banks` run: 87.3%.
 
@@ -78,33 +78,30 @@ one bank while fills arrive, is the bench's `fill_double_banks` run: 87.3%.
 Closed: the specification and interface documents, the review table (with the review of the
 post-freeze changes), the RTL at full size with GATHER_DEPTH 5 and the reference copies, the
 self-checking testbench, coverage and mutants (in CI), the constraints by mode, the flow from RTL
-to GDS with its hand-off views (`make views`), and the frozen outline (die 202.50 x 128.25 um,
-checked by `make check-placed` and by the die-area goal). The layout R7, made by the current flow
-from a clean clone, routes clean (zero router violations, zero shorts), and the whole sign-off
-run S5 on it passes routing, the kit's DRC deck, LVS, setup at every corner and mode, hold on
-every port path, clock-pin slew (40.5 ps at TT), slew and capacitance, static IR (1.75% with
-the SoC bump model of the integration notes), power, the scan-chain flush and the two path
-groups. The causes of the first routes' trouble are in run record 06 (packed south pin fields,
-no cell padding, placement with `-skip_io`), 07 (the detailed route run to its end) and 08 (the
-ECO route's cost, and the hold and clock-tree fixes moved ahead of the router).
+to GDS with its ECO stage and hand-off views (`make views`), the frozen outline (die 202.50 x
+128.25 um, checked by `make check-placed` and by the die-area goal), and sign-off: the release run
+R8 gives SIGNOFF PASS in both modes at SS, TT and FF, with signoff/pending empty. The causes of
+the earlier layouts' trouble are in run records 06 (packed south pin fields, no cell padding,
+placement with `-skip_io`), 07 (the detailed route run to its end), 08 (the ECO route's cost, and
+the hold and clock-tree fixes moved ahead of the router) and 09 (the last two misses: hold
+repaired by a Vt swap that keeps the routed wires, port skew by taking one gather quad's clock
+gate off a tree delay buffer).
 
-Open, in this order (each a row of signoff/pending with its figure). **The block is not signed
-off**:
+Open, and weaknesses found (none is a sign-off miss):
 
-- Hold at FF misses by 2.4 ps on one internal endpoint (`u_gather.flt_frac_x[4]` to
-  `u_filter.compare_frac_x[4]`), whose capture flop is clocked 63 ps after the launch flop; the
-  flow's routed report reads the same -2.4 ps. The ECO round repairs it with hold buffers, but
-  on this design each ECO route sweeps the whole die: on R5 its first two iterations took 50 and
-  44 minutes on 8 threads, and the router stopped twice on untouched pins without access point
-  (DRT-1231), each stop starting it again (run record 08). A repair that needs no new routing,
-  or a hold margin that survives routing at the global-route stage, has not been tried.
-- Port skew at SS is 57.3 ps against 55.6 ps on 2 of 807 port registers (a gather quad flop at
-  444.3 ps against a mean of 387.0 ps). R7's tree stage splits and moves about three times as
-  many leaves as R5's, and the register spread at SS rose from 121.7 to 138.0 ps; S4 on R5 read
-  50.7 ps. Not yet repaired.
-- The integration notes' clock table, IR and power figures are still R5's and S4's.
-- The release run (`make signoff` from a clean checkout to its end, and `--release`) has not been
-  made: R7 is that command's run up to the ECO stage, with the rest made with `ECO_SKIP=1`.
+- Hold at FF is met by 0.094 ps on one path, `u_sched.pending[3]` to the chip enable of
+  `u_bank1.u_ram`, and the SRAM's hold constraint comes from its typical-only view (derated 10%):
+  the margin rests on an estimate. The ECO stage swapped one inverter on that path to RVT
+  (-1.8 to +0.1 ps in the flow's own session); its swaps stop at the first endpoint's 0 ps
+  trigger and aim at 10 ps only where they can reach it.
+- The flow SDC times `scan_en` at the core period with no outside delay, far tighter than
+  sign-off; in R8's global route its 27 paths to SE pins missed that flow-only constraint by up to
+  8.2 ps, and the ECO stage's setup trigger now leaves scan_en paths out (run record 09).
+- `signoff run --release`: RELEASE_PENDING.
+- `flow/cts.tcl` and `flow/eco.tcl` each carry the same small helper (`iterm_pin`), listed by the
+  `duplicates` command; it was left in place so as not to change the flow's inputs after the
+  release run.
+- The DRC deck ran on 55 of the die's 273 windows, the sample that the command draws.
 
 ## RTL freeze
 
