@@ -266,3 +266,16 @@ The port skew now ends on the early side, so the gate move brought the gather qu
 ends inside the limit without pushing any register past it. Hold at FF is met by 0.094 ps on a
 check that rests on the SRAM's typical view; this is listed in the README as the block's
 thinnest margin.
+
+Then, in the same clone and on the same build,
+``signoff run signoff/spicebush_src.toml --release -D build=build -j 6``::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS spicebush_src: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with nothing open and every figure within 2% of ``runs/signoff.csv`` as S7 wrote it. The own
+scripts (``make own-checks`` inside ``make signoff``) ended ``own-checks: PASS``: scan flush 16
+chains in 694 shifts, reset X, sched_loop +186.9 ps and isp_stages +233.3 ps at SS in the func
+mode with no exception on either, SLVT 13.0% (7,395 of 56,703 cells, one RVT), the outline at
+start and end, and clock slew (no ``-clock_path`` limit set; worst register clock pin 38.8 ps at
+SS).

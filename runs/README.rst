@@ -328,3 +328,13 @@ named.
      - 0 router, 0 deck
      - 8,319
      - 09_vt_swap_and_port_gate.rst
+   * - S8
+     - 1fd778a
+     - ``signoff run --release`` on R8's build after S7: SIGNOFF PASS, 29 checks pass (record compared), nothing open
+     - +47.3
+     - 0
+     - +0.094 at FF
+     - 
+     - 0 router, 0 deck
+     - 8,319
+     - 09_vt_swap_and_port_gate.rst

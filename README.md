@@ -19,7 +19,8 @@ register stages (green) at their pins inside the ISP corridor, whose edges are d
 
 ## Targets and results
 
-**Release 1.0: signed off.** The figures come from the release run R8 (run record 09), `make
+**Release 1.0: signed off. The figures come from commit 1fd778a**, through the release run R8
+(run record 09), `make
 signoff THREADS=8 ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` from a clean clone of main with an
 empty build folder: RTL to GDS with the ECO stage, the hand-off views, the whole sign-off run
 (called S7 in [runs/](runs/README.rst)) and the own scripts. The clone was made at commit 0209a65
@@ -27,6 +28,9 @@ and brought to commit 1fd778a by a fast-forward during the detailed route, befor
 began; 1fd778a changes only `flow/eco.tcl`, so every stage ran on the inputs of 1fd778a. The
 sign-off run ended `SIGNOFF PASS spicebush_src: 28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record`, with signoff/pending empty. Its figures are in
+runs/signoff.csv. `signoff run signoff/spicebush_src.toml --release -D build=build -j 6` on the
+same build, after it, gave `SIGNOFF PASS spicebush_src: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults` with nothing open, the record check comparing the figures with
 runs/signoff.csv.
 
 | target | required | measured | run |
@@ -97,7 +101,6 @@ Open, and weaknesses found (none is a sign-off miss):
 - The flow SDC times `scan_en` at the core period with no outside delay, far tighter than
   sign-off; in R8's global route its 27 paths to SE pins missed that flow-only constraint by up to
   8.2 ps, and the ECO stage's setup trigger now leaves scan_en paths out (run record 09).
-- `signoff run --release`: RELEASE_PENDING.
 - `flow/cts.tcl` and `flow/eco.tcl` each carry the same small helper (`iterm_pin`), listed by the
   `duplicates` command; it was left in place so as not to change the flow's inputs after the
   release run.
