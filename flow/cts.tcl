@@ -410,9 +410,11 @@ repair_timing -setup -setup_margin 0
 repair_hold 10
 
 # Legalization
+# optimize_mirroring is not run. From one database, in one environment and
+# at one thread count, it gave two different placements in three runs
+# (run record 10), and the layouts then parted at global routing.
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
