@@ -67,7 +67,8 @@ synth:
 
 # floorplan, scan flops, power grid
 floorplan: synth
-	@$(STAGE) $(FLOW_DIR)/1_floorplan.odb $(LOG_DIR)/1_floorplan.log $(NETLIST) $(OR_COMMON) flow/floorplan.tcl -- \
+	@$(STAGE) $(FLOW_DIR)/1_floorplan.odb $(LOG_DIR)/1_floorplan.log $(NETLIST) $(OR_COMMON) flow/floorplan.tcl \
+	  flow/spares.tcl -- \
 	  $(OR_RUN) flow/floorplan.tcl
 
 check-floorplan-constraints: floorplan

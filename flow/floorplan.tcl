@@ -232,4 +232,7 @@ foreach {pattern count} {isp_in_* 272 isp_out_* 272 fill_* 140} {
 
 place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
 
+# Spare cells
+source flow/spares.tcl
+
 write_db $flow_dir/1_floorplan.odb

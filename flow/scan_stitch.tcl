@@ -57,10 +57,16 @@ if {[dict size $first_stages] == 0} {
 # stay together, because a link between a gated and a free register crosses
 # the skew between their branches and needs hold buffers. The first tree had
 # 168 ps of such skew and took 10,714 hold buffers with location alone.
+# The spare flops stay out of every chain.
 set band [expr {5.4 * $dbu}]
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set domain [clock_domain $inst]
   if {$domain ni {clk pclk}} {
     error "stitch: [$inst getName] is clocked from '$domain'"
@@ -69,6 +75,7 @@ foreach inst [$block getInsts] {
   set group [[[$inst findITerm CLK] getNet] getName]
   dict lappend flops $domain [list $group $x $y [$inst getName]]
 }
+puts "stitch: $spare_flops spare flops left out"
 
 proc serpentine_key {x y band} {
   set row [expr {int($y / $band)}]

@@ -44,11 +44,18 @@ foreach inst [$block getInsts] {
 }
 
 # Every flop must now be a scan flop.
+# The spare flops are scan flops already, with their clock tied low, and
+# stay out of the chains.
 set plain {}
 set domains {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match SDFH* $master_name]} {
+  if {[string match spare_* [$inst getName]]} {
+    if {[string match SDFH* $master_name]} {
+      incr spare_flops
+    }
+  } elseif {[string match SDFH* $master_name]} {
     dict incr domains [clock_domain $inst]
   } elseif {![[$inst getMaster] isBlock] && [[$inst getMaster] isSequential] && ![string match ICG* $master_name]} {
     lappend plain "[$inst getName] ($master_name)"
@@ -57,7 +64,7 @@ foreach inst [$block getInsts] {
 if {[llength $plain] > 0} {
   error "scan: [llength $plain] flops without a scan twin, first [lrange $plain 0 4]"
 }
-puts "scan: $swapped flops swapped"
+puts "scan: $swapped flops swapped, $spare_flops spare flops left out"
 set report [open $flow_dir/scan_flops.txt w]
 dict for {domain count} $domains {
   if {$domain eq ""} {
