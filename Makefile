@@ -118,12 +118,12 @@ check-placed: place
 	@env $(OR_ENV) PLACED_DB=$(FLOW_DIR)/3_place.odb $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  scripts/check_placed.tcl > $(LOG_DIR)/check_placed.log 2>&1 || \
 	  { grep -E "^FAIL|Error" $(LOG_DIR)/check_placed.log; echo "check_placed: FAILED"; exit 1; }
-	@grep -E "^(utilization|SLVT|chains|check_placed)" $(LOG_DIR)/check_placed.log
+	@grep -E "^(utilization|SLVT|chains|spares|check_placed)" $(LOG_DIR)/check_placed.log
 
-# The placed-design check must fail on a flipped bank, a pin off its edge and
-# a die off the frozen outline.
+# The placed-design check must fail on a flipped bank, a pin off its edge, a
+# die off the frozen outline and a spare that is not fixed.
 test-check-placed: place
-	@for bad in flipped_bank moved_pin wide_die; do \
+	@for bad in flipped_bank moved_pin wide_die loose_spare; do \
 	  env PLACED_DB=$(FLOW_DIR)/3_place.odb BAD_CASE=$$bad BAD_DB=$(FLOW_DIR)/bad_$$bad.odb \
 	    $(OPENROAD) -exit -no_init tests/cases/misplaced.tcl > $(LOG_DIR)/bad_$$bad.log 2>&1 || \
 	    { tail -n 5 $(LOG_DIR)/bad_$$bad.log; exit 1; }; \

@@ -448,6 +448,7 @@ if {![file exists $list_file]} {
   }
 }
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $in_chain [$inst getName]]} {
     fail "scan flop [$inst getName] is in no chain"
   }
@@ -467,6 +468,56 @@ if {$clk_chains != 15 || $pclk_chains != 1} {
   if {$longest - $shortest > 2} {
     fail "clk chains range from $shortest to $longest flops"
   }
+}
+
+# Spare cells
+# Every spare is fixed and every one but the flops is dont_touch. Each flop
+# is clocked from clk with SE on its cluster's tie-high net, every other
+# input is on the tie-low net, only the tie cells drive a net, and no spare
+# is in a chain.
+set spares 0
+set spare_clusters {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  incr spares
+  if {![regexp {^(spare_x\d+_y\d+)_(\w+)$} $name -> cluster kind]} {
+    fail "spare $name names no cluster"
+    continue
+  }
+  dict incr spare_clusters $cluster
+  set flop [string match flop_* $kind]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "spare $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {!$flop && ![$inst isDoNotTouch]} {
+    fail "spare $name is not dont_touch"
+  }
+  if {[dict exists $in_chain $name]} {
+    fail "spare $name is in chain [dict get $in_chain $name]"
+  }
+  if {$flop && [clock_domain $inst] ne "clk"} {
+    fail "spare flop $name is clocked from '[clock_domain $inst]', not clk"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    switch -glob "$kind/$pin" {
+      flop_*/CLK { continue }
+      flop_*/SE - tie_hi/H { set planned ${cluster}_high }
+      tie_lo/L { set planned ${cluster}_low }
+      default { set planned [expr {[$iterm isInputSignal] ? "${cluster}_low" : ""}] }
+    }
+    set actual [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {$actual ne $planned} {
+      fail "spare $name/$pin is on '$actual', planned '$planned'"
+    }
+  }
+}
+puts "spares: $spares cells in [dict size $spare_clusters] clusters"
+if {$spares == 0} {
+  fail "no spare cells"
 }
 
 # Legality

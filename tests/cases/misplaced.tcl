@@ -1,5 +1,5 @@
 # Bad placed databases for scripts/check_placed.tcl
-# usage: PLACED_DB=... BAD_CASE=flipped_bank|moved_pin|wide_die BAD_DB=... openroad -exit -no_init tests/cases/misplaced.tcl
+# usage: PLACED_DB=... BAD_CASE=flipped_bank|moved_pin|wide_die|loose_spare BAD_DB=... openroad -exit -no_init tests/cases/misplaced.tcl
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 
@@ -38,6 +38,16 @@ switch $::env(BAD_CASE) {
     set die [$block getDieArea]
     $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [$block getDbUnitsPerMicron] * 54 / 1000}] [$die yMax]]
     puts "widened the die"
+  }
+  loose_spare {
+    # one spare gate left movable and without dont_touch, as a placer would take it
+    set inst [$block findInst spare_x00_y00_nand2_0]
+    if {$inst eq "NULL"} {
+      error "no spare_x00_y00_nand2_0"
+    }
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+    puts "loosened [$inst getName]"
   }
   default {
     error "unknown case $::env(BAD_CASE)"
