@@ -42,7 +42,8 @@ own-checks:
 check-scan-flush:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call own_check,scan_flush,$(CHECKS_DIR)/scan_flush.log,\
-	  env FLUSH_DB=$(CHECK_DB) FLUSH_NETLIST=$(FLUSH_NETLIST) $(OPENROAD) -exit -no_init scripts/scan_flush.tcl && \
+	  env FLUSH_DB=$(CHECK_DB) FLUSH_NETLIST=$(FLUSH_NETLIST) FLUSH_CHAINS=$(SCAN_CHAINS) \
+	    $(OPENROAD) -exit -no_init scripts/scan_flush.tcl && \
 	  env PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_flush.sh $(FLUSH_NETLIST) $(SCAN_CHAINS) $(CHECKS_DIR)/scan_flush)
 
 # Control outputs after reset, four-state, on the synthesized netlist
@@ -95,15 +96,20 @@ check-own-failures-signoff:
 	    { tail -n 5 $(BAD_DIR)/$$bad.make.log; exit 1; }; \
 	done
 	@$(call expect_failure,scan_flush,$(BAD_DIR)/scan_flush.log,chain 7 length [0-9]* FAIL,\
-	  env FLUSH_DB=$(BAD_DIR)/cut_scan_link.odb FLUSH_NETLIST=$(BAD_DIR)/cut_scan_link.v \
+	  env FLUSH_DB=$(BAD_DIR)/cut_scan_link.odb FLUSH_NETLIST=$(BAD_DIR)/cut_scan_link.v FLUSH_CHAINS=$(SCAN_CHAINS) \
 	    $(OPENROAD) -exit -no_init scripts/scan_flush.tcl && \
 	  env PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_flush.sh $(BAD_DIR)/cut_scan_link.v $(SCAN_CHAINS) \
 	    $(BAD_DIR)/scan_flush)
 	@$(call expect_failure,scan_flush,$(BAD_DIR)/scan_flush_sram.log,an SRAM chip enable was high,\
-	  env FLUSH_DB=$(BAD_DIR)/sram_enable_high.odb FLUSH_NETLIST=$(BAD_DIR)/sram_enable_high.v \
+	  env FLUSH_DB=$(BAD_DIR)/sram_enable_high.odb FLUSH_NETLIST=$(BAD_DIR)/sram_enable_high.v FLUSH_CHAINS=$(SCAN_CHAINS) \
 	    $(OPENROAD) -exit -no_init scripts/scan_flush.tcl && \
 	  env PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_flush.sh $(BAD_DIR)/sram_enable_high.v $(SCAN_CHAINS) \
 	    $(BAD_DIR)/scan_flush_sram)
+	@awk '/^chain / { chain = $$2 } chain == 7 && /^  / && !done { print "  spare_x00_y00_flop_0"; done = 1; next } { print }' \
+	  $(SCAN_CHAINS) > $(BAD_DIR)/spare_in_chain.txt
+	@$(call expect_failure,scan_flush,$(BAD_DIR)/scan_flush_spare.log,unused spare flop spare_x00_y00_flop_0 is listed,\
+	  env FLUSH_DB=$(CHECK_DB) FLUSH_NETLIST=$(BAD_DIR)/spare_in_chain.v FLUSH_CHAINS=$(BAD_DIR)/spare_in_chain.txt \
+	    $(OPENROAD) -exit -no_init scripts/scan_flush.tcl)
 	@$(call expect_failure,reset_x,$(BAD_DIR)/reset_x.log,reset_x: FAIL [0-9]* control outputs unknown,\
 	  env PLATFORM_DIR=$(PLATFORM_DIR) scripts/reset_x_check.sh $(RESET_NETLIST) $(BAD_DIR)/reset_x +skip_core_reset)
 	@$(call expect_failure,report_groups,$(BAD_DIR)/report_groups.log,touches a path of sched_loop,\
