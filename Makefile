@@ -233,6 +233,17 @@ write-views:
 	@cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/spicebush_src.v
 	@cat $(VIEWS_DIR)/*.clocks.rpt | grep -v "^#"
 
+# Table of the spare clusters in the integration notes, from the final
+# database unless SPARE_DB names another. SPARE_RUN names the run for the
+# table's title.
+SPARE_DB  ?= $(FLOW_DIR)/6_final.odb
+SPARE_RUN ?=
+
+.PHONY: spare-table
+spare-table:
+	@env SPARE_DB=$(SPARE_DB) SPARE_RUN="$(SPARE_RUN)" SPARE_DOC=doc/integration.rst \
+	  $(OPENROAD) -exit -no_init scripts/spare_table.tcl
+
 # The whole sign-off run on the final layout, then the own scripts on the same
 # database. Both run even if the first fails, and the target fails if either did.
 SIGNOFF_OUT ?= $(BUILD)/signoff/spicebush_src
