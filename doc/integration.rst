@@ -447,6 +447,7 @@ chain list.
 
 Every spare is named ``spare_xNN_yNN_KIND_N``, or ``spare_xNN_yNN_tie_lo``
 and ``_tie_hi`` for the tie cells, where NN are the lattice column and row.
+Sign-off needs no entry in its configuration for them (run record 10).
 To use a spare, an ECO takes its inputs off the tie net and connects them
 and its output by metal. A spare flop keeps its clock leaf, and its ``SE``
 and ``SI`` go to ``scan_en`` and a chain if it is to be scanned. The table

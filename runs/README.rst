@@ -338,3 +338,23 @@ named.
      - 0 router, 0 deck
      - 8,319
      - 09_vt_swap_and_port_gate.rst
+   * - SP1
+     - before 49414bd
+     - placement of R8's synthesized netlist with 1,056 spare cells, spare flop clocks tied low: the constraint check fails on 96 unclocked registers
+     - +0.7
+     - 0
+     - +13.4
+     - not run
+     - not run
+     - 7,895
+     - 10_spare_cells.rst
+   * - SP2
+     - 49414bd
+     - the same with the spare flops on ``clk`` and SE tied high: constraint checks, placed-design check and ``signoff run --early`` pass
+     - -3.7
+     - -60.3
+     - +10.7
+     - not run
+     - not run
+     - 7,895
+     - 10_spare_cells.rst

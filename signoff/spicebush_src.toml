@@ -66,6 +66,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched after global placement"
 
+# The spare cells (flow/spares.tcl) need no entry: their inputs are tied and
+# their outputs open, the spare flops are clocked from clk with constant
+# data, and equiv and rtl compare the registers of the synthesized netlist
+# and the RTL, which the spare flops are not among.
+
 [timing]
 max_delay_ns = 10.0
 

@@ -105,6 +105,12 @@ Open, and weaknesses found (none is a sign-off miss):
   `duplicates` command; it was left in place so as not to change the flow's inputs after the
   release run.
 - The DRC deck ran on 55 of the die's 273 windows, the sample that the command draws.
+- Release 1.1 adds 1,056 spare cells for metal-only ECOs from the floorplan stage on (integration
+  notes, *Spare cells*). No full run has been made with them yet, so every figure above is R8's,
+  without spares, and the spare table in the integration notes comes from a test placement of
+  R8's synthesized netlist. Until that run, the flow's checks through placement, the tree stage,
+  an early sign-off run on the placed database and the logic checks on a copy of R8's final
+  database with the spares added are all that has been run with them.
 
 ## RTL freeze
 
