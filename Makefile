@@ -67,7 +67,8 @@ synth:
 
 # floorplan, scan flops, power grid
 floorplan: synth
-	@$(STAGE) $(FLOW_DIR)/1_floorplan.odb $(LOG_DIR)/1_floorplan.log $(NETLIST) $(OR_COMMON) flow/floorplan.tcl -- \
+	@$(STAGE) $(FLOW_DIR)/1_floorplan.odb $(LOG_DIR)/1_floorplan.log $(NETLIST) $(OR_COMMON) flow/floorplan.tcl \
+	  flow/spares.tcl -- \
 	  $(OR_RUN) flow/floorplan.tcl
 
 check-floorplan-constraints: floorplan
@@ -117,12 +118,12 @@ check-placed: place
 	@env $(OR_ENV) PLACED_DB=$(FLOW_DIR)/3_place.odb $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  scripts/check_placed.tcl > $(LOG_DIR)/check_placed.log 2>&1 || \
 	  { grep -E "^FAIL|Error" $(LOG_DIR)/check_placed.log; echo "check_placed: FAILED"; exit 1; }
-	@grep -E "^(utilization|SLVT|chains|check_placed)" $(LOG_DIR)/check_placed.log
+	@grep -E "^(utilization|SLVT|chains|spares|check_placed)" $(LOG_DIR)/check_placed.log
 
-# The placed-design check must fail on a flipped bank, a pin off its edge and
-# a die off the frozen outline.
+# The placed-design check must fail on a flipped bank, a pin off its edge, a
+# die off the frozen outline and a spare that is not fixed.
 test-check-placed: place
-	@for bad in flipped_bank moved_pin wide_die; do \
+	@for bad in flipped_bank moved_pin wide_die loose_spare; do \
 	  env PLACED_DB=$(FLOW_DIR)/3_place.odb BAD_CASE=$$bad BAD_DB=$(FLOW_DIR)/bad_$$bad.odb \
 	    $(OPENROAD) -exit -no_init tests/cases/misplaced.tcl > $(LOG_DIR)/bad_$$bad.log 2>&1 || \
 	    { tail -n 5 $(LOG_DIR)/bad_$$bad.log; exit 1; }; \
@@ -231,6 +232,17 @@ write-views:
 	@cp $(FLOW_DIR)/6_final.lef $(VIEWS_DIR)/spicebush_src.lef
 	@cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/spicebush_src.v
 	@cat $(VIEWS_DIR)/*.clocks.rpt | grep -v "^#"
+
+# Table of the spare clusters in the integration notes, from the final
+# database unless SPARE_DB names another. SPARE_RUN names the run for the
+# table's title.
+SPARE_DB  ?= $(FLOW_DIR)/6_final.odb
+SPARE_RUN ?=
+
+.PHONY: spare-table
+spare-table:
+	@env SPARE_DB=$(SPARE_DB) SPARE_RUN="$(SPARE_RUN)" SPARE_DOC=doc/integration.rst \
+	  $(OPENROAD) -exit -no_init scripts/spare_table.tcl
 
 # The whole sign-off run on the final layout, then the own scripts on the same
 # database. Both run even if the first fails, and the target fails if either did.
