@@ -25,7 +25,8 @@ expect_failure = if { $(4); } > $(2) 2>&1; then echo "$(1) passed a bad input, s
   if ! grep -q "$(3)" $(2); then echo "$(1) failed for another reason, see $(2)"; exit 1; fi; \
   echo "$(1) failed on its bad input as it must:"; grep "$(3)" $(2) | head -n 3
 
-OWN_CHECKS := check-scan-flush check-reset-x check-groups check-slvt check-outline check-clock-slew
+OWN_CHECKS := check-scan-flush check-reset-x check-groups check-slvt check-outline check-clock-slew \
+  check-sram-hold
 
 .PHONY: own-checks $(OWN_CHECKS) check-own-failures-signoff
 
@@ -86,6 +87,18 @@ check-clock-slew:
 	done; \
 	exit $$failed
 
+# Hold at the SRAM input pins at FF in each sign-off mode, one corner per session
+check-sram-hold:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for sdc in $(MODE_SDCS); do \
+	  mode=$$(basename $$sdc .sdc); \
+	  ( $(call own_check,sram_hold,$(CHECKS_DIR)/sram_hold_$$mode.log,\
+	    env CHECK_DB=$(CHECK_DB) CHECK_SDC=$$sdc CHECK_CORNER=FF SPEF_DIR=$(CHECKS_DIR) $(CHECK_OPENROAD) \
+	      scripts/sram_hold.tcl) ) || failed=1; \
+	done; \
+	exit $$failed
+
 # Each script must fail on a bad input
 check-own-failures-signoff:
 	@mkdir -p $(BAD_DIR)
@@ -114,3 +127,6 @@ check-own-failures-signoff:
 	  env OUTLINE_DB=$(BAD_DIR)/tall_outline.odb OUTLINE_STAGE=final $(OPENROAD) -exit -no_init scripts/outline.tcl)
 	@$(call expect_failure,clock_slew,$(BAD_DIR)/clock_slew.log,over the -clock_path limit,\
 	  env CHECK_DB=$(CHECK_DB) CHECK_SDC=tests/cases/clock_path_limit.sdc $(CHECK_OPENROAD) scripts/clock_slew.tcl)
+	@$(call expect_failure,sram_hold,$(BAD_DIR)/sram_hold.log,sram_hold: FAIL sram_clock_late FF .* under 5.0 ps,\
+	  env CHECK_DB=$(CHECK_DB) CHECK_SDC=tests/cases/sram_clock_late.sdc CHECK_CORNER=FF SPEF_DIR=$(BAD_DIR) \
+	    $(CHECK_OPENROAD) scripts/sram_hold.tcl)
