@@ -406,8 +406,9 @@ puts "cts: $port_moves clock gates moved off a delay buffer for their port regis
 report_clock_skew
 repair_timing -setup -setup_margin 0
 # Hold is repaired with 10 ps to spare, which routing and the ECO stage
-# can spend without a new pass of buffers.
-repair_hold 10
+# can spend without a new pass of buffers. The SRAM input pins get 20 ps,
+# as in the global-route stage.
+repair_hold 10 20
 
 # Legalization
 global_connect
@@ -425,6 +426,7 @@ foreach corner {slow fast} {
   puts [format "cts: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
     $corner $setup $setup_total $hold $hold_total]
 }
+report_sram_hold "cts: fast"
 report_clock_skew
 report_clock_skew -hold
 report_checks -scenes slow -path_delay max -digits 1

@@ -38,6 +38,7 @@ global_route -congestion_iterations 50 -congestion_report_file $flow_dir/5_1_con
 
 estimate_parasitics -global_routing
 report_slack global
+report_sram_hold "route: global"
 
 # Repair against the global routes
 # After extraction the long nets of the ISP corridor showed up to 47% more
@@ -55,17 +56,40 @@ global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_d
 estimate_parasitics -global_routing
 # Setup is repaired with 20 ps to spare, since sign-off extracts the
 # routed wires itself and may read a little worse than the router's
-# estimate; hold keeps the 10 ps of the earlier stages.
+# estimate.
 repair_timing -setup -setup_margin 20
-repair_hold 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_timing.rpt
+
+# Hold keeps the 10 ps of the earlier stages, and the SRAM input pins get
+# 20 ps: in R8 the routed wires took up to 15.2 ps of hold from them
+# (11.6 ps from u_bank1.u_ram/ce_in, which sign-off met by 0.094 ps).
+#
+# Legalizing the repair's cells moves their neighbours, and the incremental
+# route then reroutes their nets. In R8 the repair ended at +10.0 ps, the
+# legalization moved the driver of a 100 um fill data net to
+# u_bank7.u_ram/wd_in[61] by one row, and on its new route that pin read
+# +6.1 ps. A second pass against the new routes added three cells and held
+# 10 ps, so the repair runs again after each route, up to three passes,
+# until the worst endpoint is within 0.5 ps of its margin.
+set hold_margin 10
+set sram_hold_margin 20
+for {set pass 1} {$pass <= 3} {incr pass} {
+  repair_hold $hold_margin $sram_hold_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_dir/5_1_congestion_timing.rpt
+  estimate_parasitics -global_routing
+
+  set_sram_hold_margin [expr {$sram_hold_margin - $hold_margin}]
+  set worst [expr {1e12 * [sta::worst_slack_scene fast min]}]
+  set_sram_hold_margin 0
+  puts [format "route: hold pass %d ends %.1f ps from its margins at the worst endpoint" $pass [expr {$worst - $hold_margin}]]
+  if {$worst >= $hold_margin - 0.5} break
+}
 global_connect
 check_placement -verbose
 
-estimate_parasitics -global_routing
 report_slack repaired
+report_sram_hold "route: repaired"
 report_checks -scenes slow -path_delay max -group_path_count 3 -digits 1
 report_checks -scenes fast -path_delay min -digits 1
 write_db $flow_dir/5_1_global_route.odb

@@ -62,9 +62,73 @@ proc apply_settings {} {
 # of the router's markers after its third iteration lay around them. An HB4
 # cell gives about three BUFx2 delays at FF for two pins, so the delay cells
 # are freed for hold repair alone.
-proc repair_hold {margin} {
+#
+# The SRAM input pins can be given a larger margin (sram_margin) than the
+# other endpoints, since the routed wires took up to 15.2 ps of hold from
+# them in R8 and sign-off's SRAM check rests on a typical-only view. The
+# repair honours the extra margin as hold uncertainty on the SRAM clock
+# pins, set for the repair alone.
+proc repair_hold {margin {sram_margin ""}} {
   set cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   unset_dont_use $cells
+  if {$sram_margin ne ""} {
+    set_sram_hold_margin [expr {$sram_margin - $margin}]
+  }
   repair_timing -hold -hold_margin $margin
+  if {$sram_margin ne ""} {
+    set_sram_hold_margin 0
+  }
   set_dont_use $cells
+}
+
+# SRAM clock pins and input pins
+proc sram_pins {kind} {
+  set macros [get_cells -hierarchical -filter "ref_name =~ fakeram_*"]
+  if {$kind eq "clock"} {
+    return [get_pins -of_objects $macros -filter "lib_pin_name == clk"]
+  }
+  return [get_pins -of_objects $macros -filter "direction == input && lib_pin_name != clk"]
+}
+
+# Adds extra ps to the hold uncertainty at the SRAM clock pins, or takes it
+# off again with 0. An uncertainty set on a pin replaces the clock's there,
+# and the timer has no query for the clock's value, so that value is read
+# off the required time of an SRAM input pin's hold path with the pin
+# uncertainty at 0.
+proc set_sram_hold_margin {extra} {
+  set clocks [sram_pins clock]
+  unset_clock_uncertainty -hold $clocks
+  if {$extra == 0} {
+    return
+  }
+  set paths [find_timing_paths -to [sram_pins input] -path_delay min -scenes fast \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    error "set_sram_hold_margin: no hold path ends at an SRAM input pin"
+  }
+  set endpoint [get_property [lindex $paths 0] endpoint]
+  set required [[lindex $paths 0] data_required_time]
+  set_clock_uncertainty -hold 0 $clocks
+  set path [lindex [find_timing_paths -to $endpoint -path_delay min -scenes fast] 0]
+  set clock_uncertainty [expr {1e12 * ($required - [$path data_required_time])}]
+  set_clock_uncertainty -hold [expr {$clock_uncertainty + $extra}] $clocks
+  puts [format "repair_hold: SRAM clock pins at %.1f ps of hold uncertainty, the clock's %.1f ps and %.1f ps more" \
+    [expr {$clock_uncertainty + $extra}] $clock_uncertainty $extra]
+}
+
+# Worst hold at the SRAM input pins at the fast corner, under one tag
+proc report_sram_hold {tag} {
+  set paths [find_timing_paths -to [sram_pins input] -path_delay min -scenes fast \
+    -group_path_count 1000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    error "report_sram_hold: no hold path ends at an SRAM input pin"
+  }
+  set worst [lindex $paths 0]
+  foreach path $paths {
+    if {[$path slack] < [$worst slack]} {
+      set worst $path
+    }
+  }
+  puts [format "%s SRAM input pins hold WNS %.1f ps at %s" $tag [expr {1e12 * [$worst slack]}] \
+    [get_full_name [get_property $worst endpoint]]]
 }
