@@ -338,3 +338,23 @@ named.
      - 0 router, 0 deck
      - 8,319
      - 09_vt_swap_and_port_gate.rst
+   * - G4
+     - 87ed3f3
+     - global-route stage on R8's tree, SRAM input pins repaired to 20 ps of hold, repair repeated after each incremental route
+     - -6.9 (flow SDC, ``scan_en``); +8.4 func
+     - -53.2
+     - +10.0 (SRAM pins +20.1)
+     - 0
+     - not run
+     - 
+     - 10_sram_hold_margin.rst
+   * - G5
+     - 87ed3f3
+     - tree stage on R8's placement and global-route stage, both with the SRAM margin
+     - +18.0 (flow SDC); +29.5 func
+     - 0
+     - +10.0 (SRAM pins +20.4)
+     - 0
+     - not run
+     - 
+     - 10_sram_hold_margin.rst

@@ -38,6 +38,7 @@ runs/signoff.csv.
 | core clock at SS (0.63 V, 100 C), setup | 1,111 ps, slack >= 0 | +47.3 ps (sign-off, extracted; worst `fill_tvalid` to the fill gate's enable) | S7 on R8 |
 | sign-off setup, func SS / TT / FF | >= 0 | +47.3 / +145.0 / +197.9 ps; shift mode +382.9 ps at SS | S7 |
 | sign-off hold, func SS / TT / FF | >= 0 | +23.0 / +12.5 / **+0.1** ps, the same in shift mode. The FF figure (0.094 ps) is `u_sched.pending[3]` to the chip enable of `u_bank1.u_ram`, whose hold constraint comes from the SRAM's typical-only view with its 10% derate: an estimate, met by a tenth of a picosecond | S7 |
+| hold at the SRAM input pins at FF, func and shift (own check `sram_hold`) | >= 5 ps | **+0.094 ps, not met** at `u_bank1.u_ram/ce_in`; the other pin groups +6.8 ps or more | `make check-sram-hold` on R8, commit 08b143a |
 | scheduler loop group and ISP stages group at SS, no exception | slack >= 0 | sched_loop +186.9 ps, isp_stages +233.3 ps (func SDC, extracted, no exception touches either) | `make own-checks` on R8 |
 | throughput without fills | >= 99.9% | 100.00% | `sustained`, S7 bench and gatesim |
 | throughput with a fill beat every 8 cycles | >= 85% | 100.00% (worst case 87.3%) | `workload`, `fill_double_banks` |
@@ -55,7 +56,7 @@ runs/signoff.csv.
 | LVS (metal traced to cell pins) | clean | clean: no short, no open | S7 |
 | equivalence, RTL match, gate-level bench, crossings, structure, coverage, mutants | pass | pass | S7 |
 | whole sign-off run, both modes, SS/TT/FF, extracted | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass | S7 |
-| own checks on the final database | pass | scan flush (16 chains, 694 shifts), reset X, path groups, SLVT share, outline: pass; clock slew: no -clock_path limit set, worst register clock pin 38.8 ps at SS | `make own-checks` on R8 |
+| own checks on the final database | pass | scan flush (16 chains, 694 shifts), reset X, path groups, SLVT share, outline: pass; clock slew: no -clock_path limit set, worst register clock pin 38.8 ps at SS; `sram_hold`, added after the release, fails (row above) | `make own-checks` on R8 |
 
 ### Sustained workload
 
@@ -91,13 +92,18 @@ the hold and clock-tree fixes moved ahead of the router) and 09 (the last two mi
 repaired by a Vt swap that keeps the routed wires, port skew by taking one gather quad's clock
 gate off a tree delay buffer).
 
-Open, and weaknesses found (none is a sign-off miss):
+Open, and weaknesses found (none is a miss of the sign-off command):
 
 - Hold at FF is met by 0.094 ps on one path, `u_sched.pending[3]` to the chip enable of
   `u_bank1.u_ram`, and the SRAM's hold constraint comes from its typical-only view (derated 10%):
   the margin rests on an estimate. The ECO stage swapped one inverter on that path to RVT
   (-1.8 to +0.1 ps in the flow's own session); its swaps stop at the first endpoint's 0 ps
-  trigger and aim at 10 ps only where they can reach it.
+  trigger and aim at 10 ps only where they can reach it. The own check `sram_hold` asks for 5 ps
+  at every SRAM input pin and fails on R8, so it stands in signoff/pending. Since commit 87ed3f3
+  the tree and global-route stages repair the SRAM input pins to 20 ps of hold before routing,
+  which read +20.1 and +20.4 ps at global route on R8's databases (run record 10). No layout
+  with that change has been routed yet, and the ECO stage does not yet act on an SRAM pin under
+  5 ps.
 - The flow SDC times `scan_en` at the core period with no outside delay, far tighter than
   sign-off; in R8's global route its 27 paths to SE pins missed that flow-only constraint by up to
   8.2 ps, and the ECO stage's setup trigger now leaves scan_en paths out (run record 09).
