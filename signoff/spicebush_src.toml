@@ -12,7 +12,8 @@ gds = "$build/flow/6_final.gds"
 
 # power from the workload run; the SoC's bumps feed each rail in a 43.2 um array
 # over the whole outline, and each 16 um pad joins its rail's M9 strap at ten
-# points 1.6 um apart (one line a pad), as the integration notes give
+# points 1.6 um apart (one line a pad), as the integration notes give. The two
+# lists are the output of scripts/bump_sources.py with its defaults.
 [power]
 workload = "test=workload"
 sources.VDD = [["M9", 6.56, 3.6], ["M9", 6.56, 5.2], ["M9", 6.56, 6.8], ["M9", 6.56, 8.4], ["M9", 6.56, 10.0], ["M9", 6.56, 11.6], ["M9", 6.56, 13.2], ["M9", 6.56, 14.8], ["M9", 6.56, 16.4], ["M9", 6.56, 18.0],
