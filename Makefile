@@ -160,7 +160,7 @@ clean-flow:
 # clock tree, routing, ECO and final views
 VIEWS_DIR := $(BUILD)/views
 
-.PHONY: cts global-route route eco final views write-views signoff
+.PHONY: cts global-route route eco final views write-views check-views-sdc-failures signoff
 
 cts: place
 	@$(STAGE) $(FLOW_DIR)/4_cts.odb $(LOG_DIR)/4_cts.log $(FLOW_DIR)/3_place.odb $(OR_COMMON) flow/cts.tcl -- \
@@ -199,11 +199,14 @@ final: eco
 # Hand-off views. write-views writes them from the final database as it
 # stands, and views brings the layout up to date first. Each Liberty model is
 # written in a session of its own, with one corner loaded and the mode's SDC
-# without its set_driving_cell.
-VIEW_MODES   := func shift
-VIEW_CORNERS := ss ff
-VIEW_SPEF    := $(VIEWS_DIR)/spicebush_src.spef
-VIEW_CHAINS  := $(VIEWS_DIR)/spicebush_src_chains.txt
+# without its set_driving_cell. The standalone SDC of each mode and corner is
+# written from the committed one, and both are timed on the final database,
+# one session each, where they must give the same figures.
+VIEW_MODES      := func shift
+VIEW_CORNERS    := ss ff
+VIEW_SPEF       := $(VIEWS_DIR)/spicebush_src.spef
+VIEW_CHAINS     := $(VIEWS_DIR)/spicebush_src_chains.txt
+VIEW_SDC_CHECKS := $(CHECKS_DIR)/views
 
 views: final
 	@$(MAKE) --no-print-directory write-views
@@ -227,10 +230,48 @@ write-views:
 	      $(OPENROAD) -exit -no_init -threads $(THREADS) flow/timing_model.tcl || exit 1; \
 	  done; \
 	done
+	@mkdir -p $(VIEW_SDC_CHECKS)
+	@for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    view=$(VIEWS_DIR)/spicebush_src_$${mode}_$$corner.sdc; \
+	    figures=$(VIEW_SDC_CHECKS)/$${mode}_$$corner; \
+	    $(STAGE) $$view $(LOG_DIR)/7_sdc_$${mode}_$$corner.log $(FLOW_DIR)/6_final.odb $(VIEW_SPEF) \
+	      constraints/$$mode.sdc constraints/common.sdc scripts/standalone_sdc.tcl -- \
+	      env $(OR_ENV) SDC_CORNER=$$corner SDC_FILE=constraints/$$mode.sdc SDC_SPEF=$(VIEW_SPEF) \
+	      SDC_STANDALONE=$$view SDC_FIGURES=$$figures.committed.txt \
+	      $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/standalone_sdc.tcl || exit 1; \
+	    $(STAGE) $$figures.standalone.txt $(LOG_DIR)/7_sdc_$${mode}_$${corner}_read.log $(FLOW_DIR)/6_final.odb \
+	      $(VIEW_SPEF) $$view scripts/standalone_sdc.tcl -- \
+	      env $(OR_ENV) SDC_CORNER=$$corner SDC_FILE=$$view SDC_SPEF=$(VIEW_SPEF) SDC_FIGURES=$$figures.standalone.txt \
+	      $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/standalone_sdc.tcl || exit 1; \
+	    scripts/check_standalone_sdc.sh $$view $$figures.committed.txt $$figures.standalone.txt || exit 1; \
+	  done; \
+	done
 	@cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/spicebush_src.gds
 	@cp $(FLOW_DIR)/6_final.lef $(VIEWS_DIR)/spicebush_src.lef
 	@cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/spicebush_src.v
 	@cat $(VIEWS_DIR)/*.clocks.rpt | grep -v "^#"
+
+# The standalone SDC check must fail on a file that sources another, one that
+# names a path, one that leaves a port delay to the session's clock arrival,
+# and a copy of the func SDC at SS with the fill budget cut by 10 ps.
+check-views-sdc-failures:
+	@mkdir -p $(VIEW_SDC_CHECKS)/bad
+	@$(call expect_failure,standalone_sdc,$(VIEW_SDC_CHECKS)/bad/sourced.log,reads another file,\
+	  scripts/check_standalone_sdc.sh tests/cases/standalone_sdc/sourced.sdc)
+	@$(call expect_failure,standalone_sdc,$(VIEW_SDC_CHECKS)/bad/machine_path.log,names a path,\
+	  scripts/check_standalone_sdc.sh tests/cases/standalone_sdc/machine_path.sdc)
+	@$(call expect_failure,standalone_sdc,$(VIEW_SDC_CHECKS)/bad/no_reference_pin.log,have no reference pin,\
+	  scripts/check_standalone_sdc.sh tests/cases/standalone_sdc/no_reference_pin.sdc)
+	@sed 's/-max 610 /-max 600 /' $(VIEWS_DIR)/spicebush_src_func_ss.sdc > $(VIEW_SDC_CHECKS)/bad/fill_budget.sdc
+	@if cmp -s $(VIEWS_DIR)/spicebush_src_func_ss.sdc $(VIEW_SDC_CHECKS)/bad/fill_budget.sdc; then \
+	  echo "standalone_sdc: the bad copy has no fill budget to change"; exit 1; fi
+	@$(call expect_failure,standalone_sdc,$(VIEW_SDC_CHECKS)/bad/fill_budget.log,times the block differently,\
+	  env $(OR_ENV) SDC_CORNER=ss SDC_FILE=$(VIEW_SDC_CHECKS)/bad/fill_budget.sdc SDC_SPEF=$(VIEW_SPEF) \
+	    SDC_FIGURES=$(VIEW_SDC_CHECKS)/bad/fill_budget.txt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/standalone_sdc.tcl && \
+	  scripts/check_standalone_sdc.sh $(VIEW_SDC_CHECKS)/bad/fill_budget.sdc $(VIEW_SDC_CHECKS)/func_ss.committed.txt \
+	    $(VIEW_SDC_CHECKS)/bad/fill_budget.txt)
 
 # The whole sign-off run on the final layout, then the own scripts on the same
 # database. Both run even if the first fails, and the target fails if either did.
