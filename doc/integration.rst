@@ -52,9 +52,15 @@ from the final database as it stands, without bringing the layout up to date.
      - parasitics of the routed block. The kit has one set of extraction
        rules, so this one file serves SS and FF.
    * - SDC
+     - ``spicebush_src_func_ss.sdc``, ``spicebush_src_func_ff.sdc``,
+       ``spicebush_src_shift_ss.sdc``, ``spicebush_src_shift_ff.sdc``
+     - standalone constraints of each mode at SS and FF, which read no other
+       file (see `Standalone SDC`_)
+   * - SDC as committed
      - ``constraints/func.sdc``, ``constraints/shift.sdc``,
        ``constraints/common.sdc``
-     - the sign-off constraints of each mode, as committed
+     - the sign-off constraints of each mode, which need the sign-off tool's
+       helper
    * - Clock report
      - ``spicebush_src_MODE_CORNER.clocks.rpt``
      - insertion delay and skew of each clock, from the session that wrote
@@ -71,6 +77,89 @@ the reserved port bits. ``scan_en`` has arcs only in the shift
 models, because the functional mode holds it at 0. ``common.sdc`` sources
 the sign-off tool's ``/opt/signoff/sdc.tcl``, which sets each port delay
 against the register nearest the mean clock arrival.
+
+Standalone SDC
+~~~~~~~~~~~~~~
+
+The committed mode files give every port delay against a reference pin, the
+clock pin of the register nearest the mean clock arrival, and the helper
+picks that register from the extracted tree when the file is read. Sign-off
+reads each corner in a session of its own, so the pick can differ by corner.
+In S7 it did for both clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 42
+
+   * - Corner
+     - ``clk`` reference register
+     - ``pclk`` reference register
+   * - SS
+     - ``u_gather.gen_slot[4].gen_row[2].gen_column[3].quad[35]``
+     - ``u_apb.g_term[4].value[13]``
+   * - TT
+     - ``u_gather.gen_slot[4].gen_row[1].gen_column[3].quad[54]``
+     - ``u_apb.g_term[4].value[15]``
+   * - FF
+     - ``u_gather.gen_slot[3].gen_row[1].gen_column[0].quad[58]``
+     - ``u_apb.g_term[7].value[17]``
+
+The SS register arrives 4.2 ps after the mean at FF, and the FF register
+6.5 ps after the mean at SS (S7's clock sink latencies), so one file for both
+corners would move the ``clk`` port budgets by that much at one of them. ``make
+write-views`` therefore writes one standalone SDC for each mode and corner
+(``scripts/standalone_sdc.tcl``). It reads the committed mode file as
+sign-off does, with the final database and its SPEF loaded at that corner,
+and writes the same commands with the helper's pick in place. Every port
+delay names its reference pin, every budget is a number (the scan ports get
+444.4 ps in ``func`` and 2,000 ps in ``shift``), the clocks are propagated,
+and no other file is read. The cell and pin queries stay as patterns (the
+scan flops' SE pins in ``shift``, the bank pins of the ``sched_loop``
+group), so at the top they need the instance's path.
+
+The same target checks each file. The standalone file and the committed one
+are timed on the final database and SPEF, each in an OpenROAD session of its
+own at the file's corner, and the constraints as the timer holds them
+(``write_sdc``), the worst setup and hold slack, TNS, the worst path of every
+path group, and the worst setup and hold slack at every port must be
+identical. ``scripts/check_standalone_sdc.sh`` also fails a file that reads
+another file, names a path, or has a port delay without a reference pin.
+``make check-views-sdc-failures`` shows it failing on three such files in
+``tests/cases/standalone_sdc/`` and on a copy of the ``func`` SS file with the
+fill budget cut from 610 to 600 ps.
+
+The four pairs read identical on R8's final database, with ``make
+write-views`` of commit ``223f820``, and their worst slacks are S7's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 22 32
+
+   * - Mode
+     - Corner
+     - Worst setup (ps)
+     - Worst hold (ps)
+     - Figures compared
+   * - ``func``
+     - SS
+     - +47.271
+     - +23.027
+     - 10,120 lines, identical
+   * - ``func``
+     - FF
+     - +197.892
+     - +0.094
+     - 10,112 lines, identical
+   * - ``shift``
+     - SS
+     - +382.903
+     - +23.027
+     - 19,513 lines, identical
+   * - ``shift``
+     - FF
+     - +649.573
+     - +0.094
+     - 19,517 lines, identical
 
 Estimates
 ~~~~~~~~~
@@ -398,8 +487,9 @@ array is offset from the VDD array by 19.2 um in x and 21.6 um in y. A pad's
 current enters its strap at ten points, 1.6 um apart along the 16 um that
 the pad covers, because a single point per bump overstates the drop in the
 thin M9. The block's M8 straps lie on a 10.8 um pitch per rail, so a pad
-anywhere along a strap covers an M8 crossing of its rail. The pad centres
-are:
+anywhere along a strap covers an M8 crossing of its rail. The feed points
+in the sign-off configuration are printed by ``scripts/bump_sources.py``
+with its defaults, and the pad centres are:
 
 ======  ======================================  ==================
 Rail    x of the pad columns (um)               y of the rows (um)
@@ -409,16 +499,161 @@ VSS     25.76, 68.96, 112.16, 155.36, 198.56    32.4, 75.6, 118.8
 ======  ======================================  ==================
 
 The pitch and the pad size are the block's assumptions and must be confirmed
-by the SoC. An SoC with a coarser pitch, smaller pads or pads that miss the
-straps must be checked again with its own bump positions. The drops of the
-SoC grid and of the block add up, so the SoC's own IR-drop limit must be
-shared out between the levels, and the bumps and package that feed the M9
-pins must be budgeted for what is left after the block's share.
+by the SoC. The drops of the SoC grid and of the block add up, so the SoC's
+own IR-drop limit must be shared out between the levels, and the bumps and
+package that feed the M9 pins must be budgeted for what is left after the
+block's share.
 
 With this model, S7 reads a worst static drop of 1.75% (12.3 mV) on VDD and
 1.59% (11.1 mV) on VSS, both at the delay memory near (185.9, 64.0) um. The
 power on the bench's ``workload`` run at TT is 53.9 mW: 40.2 mW in the
 SRAMs, 3.4 mW in the clock tree and 1.3 mW of leakage.
+
+Coarser bump arrays
+~~~~~~~~~~~~~~~~~~~
+
+The SoC must feed each rail from 16 um pads on a pitch of at most 43.2 um in
+both directions, every pad over a strap of its own rail. That array met the
+3% limit at both placements that we tried, the release one and the one
+farthest from the delay memory. 8 um pads passed too, but VDD then read
+2.96% at the far placement, which leaves too little margin to rely on. A
+64.8 um array passed only where it put pads of the rail close to the delay
+memory, so an SoC that uses a coarser array, smaller pads or pads that miss
+the straps must be checked again with its own bump positions.
+
+These figures come from IR-only sign-off runs of R8's build, ``signoff run
+signoff/spicebush_src.toml -D build=... --only ir``, each with a copy of the
+configuration outside the repository whose ``[power] sources`` were printed
+by ``scripts/bump_sources.py`` for another pitch, pad or placement. The
+workload power is S7's (53.85 mW, the same figure for every instance). The
+pitch stays a multiple of the 21.6 um strap pitch, so every pad lies over a
+strap of its rail, and an array is placed by naming one of its pads. Each
+rail's drop depends only on its own pads, so one run can place the two rails
+differently. Run IR1 is the release model and reads S7's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 9 8 27 20 14 14
+
+   * - Rail
+     - Pitch (um)
+     - Pad (um)
+     - Placement (one pad at, um)
+     - Pads, columns x rows
+     - Worst drop
+     - Run
+   * - VDD
+     - 43.2
+     - 16
+     - (6.56, 10.8), release
+     - 5 x 3
+     - 1.75%
+     - IR1
+   * - VDD
+     - 43.2
+     - 16
+     - (28.16, 42.4)
+     - 4 x 2
+     - 2.81%
+     - IR5
+   * - VDD
+     - 43.2
+     - 8
+     - (6.56, 10.8), release
+     - 5 x 3
+     - 1.93%
+     - IR4
+   * - VDD
+     - 43.2
+     - 8
+     - (28.16, 42.4)
+     - 4 x 2
+     - 2.96%
+     - IR7
+   * - VDD
+     - 64.8
+     - 16
+     - (6.56, 10.8), release
+     - 3 x 2
+     - **4.42%**
+     - IR2
+   * - VDD
+     - 64.8
+     - 16
+     - (179.36, 54.0)
+     - 3 x 2
+     - 2.41%
+     - IR6
+   * - VDD
+     - 86.4
+     - 16
+     - (6.56, 10.8), release
+     - 3 x 2
+     - **3.35%**
+     - IR3
+   * - VSS
+     - 43.2
+     - 16
+     - (25.76, 32.4), release
+     - 5 x 3
+     - 1.59%
+     - IR1
+   * - VSS
+     - 43.2
+     - 16
+     - (25.76, 42.4)
+     - 5 x 2
+     - 1.74%
+     - IR6
+   * - VSS
+     - 43.2
+     - 8
+     - (25.76, 32.4), release
+     - 5 x 3
+     - 1.96%
+     - IR7
+   * - VSS
+     - 64.8
+     - 16
+     - (25.76, 32.4), release
+     - 3 x 2
+     - 2.70%
+     - IR2
+   * - VSS
+     - 64.8
+     - 16
+     - (25.76, 64.8)
+     - 3 x 1
+     - **3.51%**
+     - IR5
+   * - VSS
+     - 64.8
+     - 8
+     - (25.76, 32.4), release
+     - 3 x 2
+     - **3.38%**
+     - IR4
+   * - VSS
+     - 86.4
+     - 16
+     - (25.76, 32.4), release
+     - 3 x 2
+     - **3.10%**
+     - IR3
+
+The worst drop lies at the delay memory in every run but IR6's VDD, where it
+moves to the south-west corner (43.3, 7.8) um, 47 um from the nearest pad.
+The delay memory is the densest load of the block, and it sits in the east
+band, where the outline leaves no room for pads further east. At 43.2 um the
+release placement is the favourable one, with a VDD pad 12 um from the
+delay memory, and the placement farthest from it (two rows, at y 42.4 and
+85.6 um) raises the VDD drop to 2.81%. Note that the drop does not grow
+steadily with the pitch: at 86.4 um the release placement puts a VDD column
+at x 179.36 and reads less than at 64.8 um, where the nearest column is
+50 um away. We tried two placements a pitch at most, and the 8 um pads of
+VSS only at the release placement, so the 43.2 um result rests on the far
+placement being the worst one, which the delay memory's position makes
+likely.
 
 
 Software
