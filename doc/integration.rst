@@ -129,7 +129,10 @@ another file, names a path, or has a port delay without a reference pin.
 fill budget cut from 610 to 600 ps.
 
 The four pairs read identical on R8's final database, with ``make
-write-views`` of commit ``223f820``, and their worst slacks are S7's.
+write-views`` of commit ``223f820``, and their worst slacks are S7's. Read
+alone in OpenSTA's ``sta`` with the hand-off netlist and SPEF instead of the
+database, the ``func`` SS file gave the same worst setup and hold slack
+(+47.271 and +23.027 ps). The other three files were not read that way.
 
 .. list-table::
    :header-rows: 1
@@ -514,9 +517,9 @@ Coarser bump arrays
 
 The SoC must feed each rail from 16 um pads on a pitch of at most 43.2 um in
 both directions, every pad over a strap of its own rail. That array met the
-3% limit at both placements that we tried, the release one and the one
-farthest from the delay memory. 8 um pads passed too, but VDD then read
-2.96% at the far placement, which leaves too little margin to rely on. A
+3% limit at every placement that we tried, including the one farthest from
+the delay memory (VDD 2.81%). 8 um pads passed too, but VDD then read 2.96%
+at the far placement, which leaves too little margin to rely on. A
 64.8 um array passed only where it put pads of the rail close to the delay
 memory, so an SoC that uses a coarser array, smaller pads or pads that miss
 the straps must be checked again with its own bump positions.
@@ -549,6 +552,13 @@ differently. Run IR1 is the release model and reads S7's figures.
      - 5 x 3
      - 1.75%
      - IR1
+   * - VDD
+     - 43.2
+     - 16
+     - (28.16, 10.8)
+     - 4 x 3
+     - 2.52%
+     - IR8
    * - VDD
      - 43.2
      - 16
@@ -613,6 +623,13 @@ differently. Run IR1 is the release model and reads S7's figures.
      - 1.96%
      - IR7
    * - VSS
+     - 43.2
+     - 8
+     - (25.76, 42.4)
+     - 5 x 2
+     - 2.38%
+     - IR8
+   * - VSS
      - 64.8
      - 16
      - (25.76, 32.4), release
@@ -650,10 +667,9 @@ delay memory, and the placement farthest from it (two rows, at y 42.4 and
 85.6 um) raises the VDD drop to 2.81%. Note that the drop does not grow
 steadily with the pitch: at 86.4 um the release placement puts a VDD column
 at x 179.36 and reads less than at 64.8 um, where the nearest column is
-50 um away. We tried two placements a pitch at most, and the 8 um pads of
-VSS only at the release placement, so the 43.2 um result rests on the far
-placement being the worst one, which the delay memory's position makes
-likely.
+50 um away. We tried three placements of the 43.2 um array at most and
+two of the coarser ones, so the 43.2 um result rests on the far placement
+being the worst one, which the delay memory's position makes likely.
 
 
 Software
