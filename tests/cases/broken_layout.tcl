@@ -53,6 +53,7 @@ switch $::env(BAD_CASE) {
     set swapped 0
     foreach inst [$block getInsts] {
       set name [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch]} continue
       if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name]} continue
       set twin [$db findMaster $twin_name]
       if {$twin ne "NULL" && [$inst swapMaster $twin]} {
