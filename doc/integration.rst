@@ -7,11 +7,11 @@ own pixel streams, fill stream, APB port and scan ports, and each passes one
 ISP frame bus through from its south edge to its north edge.
 
 Every figure below that comes from the layout was measured on the release
-run R8 (``make signoff`` from a clean clone, flow of commit ``1fd778a``) and
-its sign-off run S7, which gives SIGNOFF PASS, unless a run is named. Its
-thinnest margin is hold at FF, met by 0.094 ps at the chip enable of one
-shadow-map bank, where the SRAM's hold constraint comes from its
-typical-only view (see Estimates).
+run R9 of release 1.0.1 (``make signoff`` from a clean clone, commit
+``22ef165``) and its sign-off run S9, which gives SIGNOFF PASS, unless a run
+is named. Its thinnest margin is hold at FF, met by 5.8 ps on a path between
+two registers; the SRAM input pins keep at least 8.8 ps, where the SRAM's
+hold constraint comes from its typical-only view (see Estimates).
 
 
 Hand-off views
@@ -77,18 +77,19 @@ Estimates
 
 The SRAMs have a typical-only view, which the constraints derate by 10%.
 In the functional models no port arc passes through an SRAM, because every
-port reaches a register first. The model sessions on R2, R4 and R8 found no path from
+port reaches a register first. The model sessions on R2, R4, R8 and R9 found no path from
 an input through an SRAM's data pins, and none from an SRAM's outputs to an
 output. In the shift models, ``scan_en`` reaches the chip enable of every
 SRAM, which it holds low during shift, so its setup and hold arcs rest on
 the SRAM views and are estimates. So are the block's own timing of the paths
 into and out of the banks and the delay memory (the bank read stage, the
 scheduler loop's bank pins and the SRAMs' hold checks) and the SRAM power in
-every power figure. In S7 the worst hold path of the block at FF ends on
-such a check, ``u_sched.pending[3]`` to ``u_bank1.u_ram/ce_in`` at
-+0.094 ps, so that margin is an estimate too and must be checked against
-the real SRAM's fast view. The GDS holds no SRAM layout at all. The views
-come from R8's final database.
+every power figure. In S9 the worst of these checks at FF is
+``u_sched.u_fill.beat_data[74]`` to ``u_bank3.u_ram/wd_in[10]`` at
++8.8 ps (in release 1.0, S7 on R8, ``u_sched.pending[3]`` to
+``u_bank1.u_ram/ce_in`` at +0.094 ps), so that margin is an estimate too
+and must be checked against the real SRAM's fast view. The GDS holds no
+SRAM layout at all. The views come from R9's final database.
 
 
 Port timing
@@ -199,7 +200,7 @@ Clocks and resets
 The insertion delays below are the latency of the rising edge from the clock
 pin to the flops' clock pins, taken midway between the early and the late
 arrival so that the 5% derate counts once. The skew is the spread of those
-latencies. They were measured by ``flow/timing_model.tcl`` on R8's final
+latencies. They were measured by ``flow/timing_model.tcl`` on R9's final
 database and its extracted parasitics, in the functional mode (the shift
 mode gives the same figures).
 
@@ -216,30 +217,30 @@ mode gives the same figures).
    * - ``clk``
      - SS
      - 8,959
-     - 308.3 / 379.0 / 445.1
-     - 136.8
-     - 301.3 / 487.1
+     - 330.7 / 384.5 / 449.5
+     - 118.8
+     - 324.6 / 492.7
    * - ``clk``
      - FF
      - 8,959
-     - 186.1 / 230.4 / 276.6
-     - 90.5
-     - 182.7 / 294.1
+     - 202.5 / 235.2 / 282.5
+     - 79.9
+     - 199.4 / 301.2
    * - ``pclk``
      - SS
      - 397
-     - 153.8 / 158.3 / 168.0
-     - 14.3
-     - 149.4 / 198.9
+     - 153.8 / 157.7 / 167.2
+     - 13.4
+     - 149.3 / 198.2
    * - ``pclk``
      - FF
      - 397
-     - 93.1 / 96.3 / 103.2
-     - 10.1
-     - 91.0 / 107.9
+     - 92.7 / 95.6 / 102.9
+     - 10.2
+     - 90.6 / 107.7
 
-The nine SRAM clock pins sit on the ``clk`` register tree at 398.5 to
-432.7 ps at SS and 240.2 to 265.5 ps at FF. The latest flops are those of
+The nine SRAM clock pins sit on the ``clk`` register tree at 400.6 to
+426.5 ps at SS and 241.0 to 260.0 ps at FF. The latest flops are those of
 the gather slots behind their clock gates. The SoC's tree must therefore
 reach each instance's ``clk`` pin about 380 ps (SS) before it reaches the
 SoC's own registers on the block's ports. The Liberty's tree arcs give the
@@ -300,7 +301,7 @@ stages have no enable and no reset, so the bus is never held by either of
 the block's resets, and their contents are undefined for the first two
 cycles after power-up. Stage 1 sits within 20 um of the south pins and stage
 2 within 20 um of the north pins, which leaves each side the 523 ps that the
-specification gives it inside the block. On R8's final database every
+specification gives it inside the block. On R9's final database (as on R8's) every
 stage-1 flop lies within 11.1 um of the south edge and every stage-2 flop
 within 13.5 um of the north edge (to the far side of the cell). During scan shift both stages are part of the
 ``clk`` chains and the bus outputs carry shift data.
@@ -315,8 +316,8 @@ below. Each chain stays within one clock domain, so the block needs no
 lockup latches, and the test controller must shift each chain on its own
 clock. The scan flops drive the chain from their inverted output, so the
 data are inverted at every flop, and a chain of odd length delivers the
-inverse of what was shifted in. The lengths are those of R8's final netlist
-(R4's and R5's had the same),
+inverse of what was shifted in. The lengths are those of R9's final netlist
+(R4's, R5's and R8's had the same),
 traced from each ``scan_in`` port in ``spicebush_src_chains.txt``, which also
 gives every chain's flop order.
 
@@ -415,9 +416,9 @@ SoC grid and of the block add up, so the SoC's own IR-drop limit must be
 shared out between the levels, and the bumps and package that feed the M9
 pins must be budgeted for what is left after the block's share.
 
-With this model, S7 reads a worst static drop of 1.75% (12.3 mV) on VDD and
+With this model, S9 reads a worst static drop of 1.75% (12.3 mV) on VDD and
 1.59% (11.1 mV) on VSS, both at the delay memory near (185.9, 64.0) um. The
-power on the bench's ``workload`` run at TT is 53.9 mW: 40.2 mW in the
+power on the bench's ``workload`` run at TT is 53.8 mW: 40.2 mW in the
 SRAMs, 3.4 mW in the clock tree and 1.3 mW of leakage.
 
 

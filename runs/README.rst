@@ -338,3 +338,53 @@ named.
      - 0 router, 0 deck
      - 8,319
      - 09_vt_swap_and_port_gate.rst
+   * - T1 to T3
+     - 8b2c3b0
+     - placement repair stage three times from R8's scan-stitched database, 8 threads: two different databases, told apart only by the mirroring step's HPWL (376,218.5 and 376,218.1 um)
+     - -2.4 (flow SDC)
+     - -28.0
+     - +10.4
+     - not run
+     - not run
+     - 
+     - 10_repeatable_layout.rst
+   * - T4
+     - 8b2c3b0
+     - tree stage and global route from the second mirroring outcome: the clean-checkout repeat of release 1.0's figures to 0.1 ps
+     - -5.5 (flow, global route)
+     - -37.4
+     - +7.5
+     - 0
+     - not run
+     - 
+     - 10_repeatable_layout.rst
+   * - T5 to T12
+     - 22ef165
+     - without mirroring: placement repair three times, tree stage three times, global route twice, each from one database: one database at each stage
+     - +24.3 (flow, global route)
+     - 0
+     - +9.8
+     - 0
+     - not run
+     - 
+     - 10_repeatable_layout.rst
+   * - R9
+     - 22ef165
+     - release run 1.0.1: ``make signoff`` from a clean clone, empty build; routed clean in 2 h 02 min (12 threads, nine iterations); ECO round swapped two cells to RVT, no route; final, views, sign-off, own checks
+     - +29.4 (flow, routed)
+     - 0
+     - +5.8 (flow, after the swaps)
+     - 0
+     - 0 router
+     - 8,319
+     - 10_repeatable_layout.rst
+   * - S9
+     - 22ef165
+     - whole sign-off run on R9 inside ``make signoff``, both modes, SS/TT/FF: SIGNOFF PASS, 28 checks pass, pending list empty, figures recorded
+     - +49.1
+     - 0
+     - +5.8 at FF
+     - 
+     - 0 router, 0 deck
+     - 8,319
+     - 10_repeatable_layout.rst
