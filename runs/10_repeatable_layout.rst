@@ -111,6 +111,9 @@ hold -0.8 ps at FF on a gather quad's SI pin and swapped two cells on that path 
 a BUFx2, -0.8 to +10.1 ps at that pin, +5.8 ps at the worst endpoint); its second round found
 nothing to do. Its sign-off run S9 ended ``SIGNOFF PASS spicebush_src: 28 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults, record`` and wrote runs/signoff.csv.
+Run S10, ``signoff run --release`` on R9's build from commit 9acc180 (22ef165 with this record,
+the README and runs/signoff.csv), ended ``SIGNOFF PASS spicebush_src: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`` with nothing open and the record check passing.
 
 .. list-table::
    :header-rows: 1

@@ -388,6 +388,16 @@ named.
      - 0 router, 0 deck
      - 8,319
      - 10_repeatable_layout.rst
+   * - S10
+     - 9acc180
+     - ``signoff run --release`` on R9's build after S9: SIGNOFF PASS, 29 checks pass (record compared), nothing open
+     - +49.1
+     - 0
+     - +5.8 at FF
+     - 
+     - 0 router, 0 deck
+     - 8,319
+     - 10_repeatable_layout.rst
    * - SP1
      - before 49414bd
      - placement of R8's synthesized netlist with 1,056 spare cells, spare flop clocks tied low: the constraint check fails on 96 unclocked registers

@@ -25,7 +25,11 @@ clone of main at that commit with an empty build folder: RTL to GDS with the ECO
 hand-off views, the whole sign-off run (called S9 in [runs/](runs/README.rst)) and the own
 scripts. The sign-off run ended `SIGNOFF PASS spicebush_src: 28 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults, record`, with signoff/pending empty, and its figures are in
-runs/signoff.csv. `signoff run --release` on the same build is run S10 (see the table below).
+runs/signoff.csv. `signoff run signoff/spicebush_src.toml --release -D build=build -j 8` on the
+same build, from commit 9acc180 (which adds only records, documents and runs/signoff.csv to
+22ef165), gave `SIGNOFF PASS spicebush_src: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults` with nothing open, its record check comparing S9's figures with runs/signoff.csv
+(run S10).
 
 Release 1.0.1 differs from release 1.0 (commit 8b2c3b0, runs R8 and S7, figures in the last
 column) in one flow step. The placement repair and tree stages no longer run
