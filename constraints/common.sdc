@@ -69,17 +69,21 @@ set_port_delay output $apb_clock [expr {0.4 * $pclk_period}] [get_ports {scan_ou
 set_port_delay input $core_clock $scan_enable_budget [get_ports scan_en]
 
 # clk and pclk are asynchronous. Every crossing passes an sr_sync or is held stable by the APPLY
-# request and acknowledge, so each path is bounded to one period of the capturing clock and has no hold check.
-set_max_delay $pclk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# request and acknowledge, so each path is bounded and has no hold check. Both directions are bounded
+# to one clk period: the minimum rst_n length (Interface, Minimum lengths) counts the acknowledge's
+# path into the APB status synchronizer at one clk period, and the held set's capture counts its
+# paths at one clk period (Specification, Clock crossings and exceptions).
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# The resets are asserted asynchronously and enter only their domain's sr_sync, so they are bounded
-# to one period of that domain and have no hold check.
+# The resets are asserted asynchronously and enter only sr_sync first stages, so they are bounded and
+# have no hold check. rst_n enters the clk synchronizer and is bounded to one clk period. presetn
+# enters the pclk synchronizer and the core's copy on clk, and is bounded to one clk period for both.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # Bank address and enable pins

@@ -11,6 +11,7 @@ module sr_cfg_cdc
   input  logic    clk,
   input  logic    rst_port,
   input  logic    rst_core,
+  input  logic    apb_reset_seen,
   input  logic    pclk,
   input  logic    scan_en,
 
@@ -41,7 +42,10 @@ module sr_cfg_cdc
   logic staged_taken;
   logic capture;
 
-  assign capture = req_synced & ~ack & ~staged_valid & ~rst_port & ~rst_core;
+  // No capture while the core is in reset or sees the APB reset (apb_reset_seen, from the top): a
+  // request counts only once the APB side's reset has cleared it, so one that came out of power-up or
+  // scan high is never taken.
+  assign capture = req_synced & ~ack & ~staged_valid & ~rst_port & ~rst_core & ~apb_reset_seen;
 
   always_ff @(posedge clk) begin
     if (rst_core) begin

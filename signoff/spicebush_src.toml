@@ -73,7 +73,7 @@ reason = "scan flops are swapped in and the 16 chains stitched after global plac
 # and the RTL, which the spare flops are not among.
 
 [timing]
-max_delay_ns = 10.0
+max_delay_ns = 5.0
 
 # port budgets that the specification's limits leave to the implementation
 [[timing.port]]
@@ -121,7 +121,7 @@ output_ns = [0.0, 4.0]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronously asserted resets, each reaching only its own two-flop synchronizer"
+reason = "asynchronously asserted resets, reaching only two-flop synchronizers: rst_n the core's, presetn the APB side's and the core's copy on clk"
 
 [[crossing]]
 scheme = "synchroniser"
