@@ -154,6 +154,7 @@ ci:
 	scripts/ci.sh
 
 include mk/checks.mk
+include mk/power_up.mk
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(LOG_DIR)

@@ -27,6 +27,10 @@ step() {
 # function: lock, design, bench, coverage and mutants on the RTL
 step function signoff run "$config" --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
 
+# power-up from random register state, then the same test on the RTL from before its fix
+step power-up make test-power-up THREADS="$threads"
+step power-up-fail make test-power-up-failures THREADS="$threads"
+
 # flow through placement, with its own checks
 step flow make place THREADS="$threads"
 step placed-checks make check-placed THREADS="$threads"

@@ -62,14 +62,22 @@ module sr_tb;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
 
+  // The first rising edges. The power-up run picks its own before the clocks start.
+  realtime clk_start = 0.2;
+  realtime pclk_start = 3.7;
+  bit clocks_planned = 1'b0;
+
   initial begin
     real high_time;
     string period_text;
+    high_time = 0.0;
+    period_text = "";
     if ($value$plusargs("period_ns=%s", period_text)) begin
       clk_period = period_text.atoreal();
     end
     high_time = real'($rtoi(clk_period * 500.0 + 0.5)) / 1000.0;
-    #0.2;
+    wait (clocks_planned);
+    #(clk_start);
     forever begin
       clk = 1'b1;
       #(high_time);
@@ -79,7 +87,8 @@ module sr_tb;
   end
 
   initial begin
-    #3.7;
+    wait (clocks_planned);
+    #(pclk_start);
     forever begin
       pclk = 1'b1;
       #(PCLK_PERIOD / 2.0);
@@ -176,7 +185,7 @@ module sr_tb;
   bit depth_cluster = 1'b0;
   bit cluster_used = 1'b0;
   int cluster_centre = 30000;
-  int cluster_bins [CLUSTER_BINS];
+  int cluster_bins [CLUSTER_BINS] = '{default: 0};
   longint cluster_pixels = 0;
 
   // output sink
@@ -203,12 +212,12 @@ module sr_tb;
   int pixels_in_apb_reset = 0;
 
   // ISP pipe history
-  bit [271:0] isp_history [4];
+  bit [271:0] isp_history [4] = '{default: '0};
   int isp_edges = 0;
 
   // APB side
   apb_request_t apb_queue [$];
-  apb_request_t apb_current;
+  apb_request_t apb_current = '{write: 1'b0, address: 8'h0, data: 32'h0, tag: 0};
   int apb_state = 0;
   int apb_wait = 0;
   longint apb_next_tag = 0;
@@ -216,7 +225,7 @@ module sr_tb;
   bit apb_result_error [longint];
   bit apb_background = 1'b0;
   bit apb_background_writes = 1'b0;
-  bit [31:0] held [HELD_REGISTERS];
+  bit [31:0] held [HELD_REGISTERS] = '{default: '0};
   int busy_known = 0;
   int apb_assert_edge = 0;
   int apb_release_edge = 0;
@@ -225,6 +234,18 @@ module sr_tb;
   int apb_done_in_core_reset = 0;
   int core_reset_flag_seen = 0;
   longint apb_transfers = 0;
+
+  // pclk edges, and those at which the last transfer started and completed
+  longint pclk_edges = 0;
+  longint apb_start_edge = 0;
+  longint apb_done_edge = 0;
+
+  // power-up run: reset order (A to E) and its pin times
+  string power_up_case = "A";
+  realtime apb_fall_time = 0.0;
+  realtime apb_rise_time = 0.0;
+  realtime core_rise_time = 0.0;
+  bit apb_low_at_start = 1'b0;
 
   // Bench procedures are class methods, which Verilator keeps out of line, so the bench
   // compiles in a fraction of the time that inlined module tasks need.
@@ -737,8 +758,8 @@ module sr_tb;
       @(posedge pclk);
       #(0.3 * PCLK_PERIOD);
       forever begin
-        clk_phase = $realtime - 0.2 - clk_period * real'($rtoi(($realtime - 0.2) / clk_period));
-        pclk_phase = $realtime - 3.7 - PCLK_PERIOD * real'($rtoi(($realtime - 3.7) / PCLK_PERIOD));
+        clk_phase = $realtime - clk_start - clk_period * real'($rtoi(($realtime - clk_start) / clk_period));
+        pclk_phase = $realtime - pclk_start - PCLK_PERIOD * real'($rtoi(($realtime - pclk_start) / PCLK_PERIOD));
         if (clk_phase > 0.15 && clk_phase < clk_period - 0.15 && pclk_phase > 0.5 && pclk_phase < PCLK_PERIOD - 0.5) begin
           break;
         end
@@ -1517,6 +1538,153 @@ module sr_tb;
       end
       finish_run(1000);
     endtask
+
+    // Power-up from an unknown state
+
+    function automatic realtime pick_ns(int low_ps, int high_ps);
+      return real'(random_between(low_ps, high_ps)) / 1000.0;
+    endfunction
+
+    // One presetn pulse in four has exactly the minimum length.
+    function automatic realtime apb_reset_length();
+      return random_between(0, 3) == 0 ? APB_RESET_CYCLES * PCLK_PERIOD : pick_ns(40000, 70000);
+    endfunction
+
+    // rst_n is low before either clock starts, and the clocks start within 200 ps of each other.
+    // Each case places the presetn pulse and the rst_n release against that start.
+    function automatic void plan_power_up();
+      realtime start;
+      start = 0.0;
+      pclk_start = pick_ns(2000, 6000);
+      clk_start = pclk_start + pick_ns(-200, 200);
+      start = clk_start < pclk_start ? clk_start : pclk_start;
+      apb_low_at_start = 1'b0;
+      case (power_up_case)
+        // presetn falls 150 ps after one of the first pclk edges, and the core leaves reset
+        // before the APB side has cleared the request
+        "A": begin
+          apb_fall_time = pclk_start + PCLK_PERIOD * real'(random_between(1, 4)) + 0.15;
+          core_rise_time = apb_fall_time + pick_ns(36000, 36400);
+          apb_rise_time = apb_fall_time + 70.0;
+        end
+        // rst_n rises just after presetn falls
+        "B": begin
+          apb_fall_time = start + pick_ns(40000, 60000);
+          core_rise_time = apb_fall_time + pick_ns(200, 1000);
+          apb_rise_time = apb_fall_time + apb_reset_length();
+        end
+        // APB reset pulse inside the core reset
+        "C": begin
+          apb_fall_time = pick_ns(0, int'((start + 30.0) * 1000.0));
+          if (apb_fall_time < start) begin
+            apb_low_at_start = 1'b1;
+            apb_fall_time = 0.0;
+          end
+          apb_rise_time = (apb_low_at_start ? start : apb_fall_time) + apb_reset_length();
+          core_rise_time = apb_rise_time + pick_ns(200, 40000);
+        end
+        // both low before the clocks start, the core released first
+        "D": begin
+          apb_low_at_start = 1'b1;
+          apb_fall_time = 0.0;
+          core_rise_time = start + pick_ns(36000, 60000);
+          apb_rise_time = core_rise_time + pick_ns(200, 40000);
+          if (apb_rise_time < start + 40.0) begin
+            apb_rise_time = start + 40.0;
+          end
+        end
+        // presetn falls up to one clk period after rst_n rises
+        "E": begin
+          core_rise_time = start + pick_ns(36000, 60000);
+          apb_fall_time = core_rise_time + pick_ns(0, int'(clk_period * 1000.0));
+          apb_rise_time = apb_fall_time + apb_reset_length();
+        end
+        default: fatal($sformatf("unknown power-up case %s", power_up_case));
+      endcase
+    endfunction
+
+    task automatic run_power_up();
+      bit [31:0] status;
+      longint write_edge;
+      model_cfg_t cfg;
+      int set_id;
+      longint frame;
+      string from_text;
+      status = '0;
+      write_edge = 0;
+      cfg = zero_cfg();
+      set_id = 0;
+      frame = 0;
+      from_text = apb_low_at_start ? "from " : "";
+      $display("power-up case %s: clk starts at %0.3f ns, pclk at %0.3f ns, presetn low %s%0.3f to %0.3f ns, rst_n rises at %0.3f ns",
+               power_up_case, clk_start, pclk_start, from_text, apb_fall_time, apb_rise_time, core_rise_time);
+
+      // reset pins
+      rst_n = 1'b0;
+      presetn = !apb_low_at_start;
+      fork
+        begin
+          #(apb_fall_time - $realtime);
+          presetn = 1'b0;
+          #(apb_rise_time - $realtime);
+          presetn = 1'b1;
+        end
+        begin
+          #(core_rise_time - $realtime);
+          rst_n = 1'b1;
+        end
+      join
+      checks_on = 1'b1;
+
+      // The first access waits for apb_pready. CORE_RESET may still be set if rst_n rose last.
+      apb_read(ADDR_STATUS, status);
+      if (status[1:0] != 2'b00) begin
+        fail($sformatf("STATUS %h at the first access after power-up, expected APPLY_BUSY and STAGED 0", status));
+      end
+      repeat (8) @(posedge pclk);
+      apb_read(ADDR_STATUS, status);
+      if (status != 32'h0) begin
+        fail($sformatf("STATUS %h after power-up, expected 0", status));
+      end
+
+      // first APPLY: busy from the next transfer, done within eight pclk cycles
+      cfg = random_cfg();
+      write_config(cfg);
+      apb_write(ADDR_CTRL, 32'h1, 0);
+      write_edge = apb_done_edge;
+      set_id = tracker.sets.size() - 1;
+      apb_read(ADDR_STATUS, status);
+      if (!status[0]) begin
+        fail($sformatf("STATUS %h at the first read after the APPLY write, expected APPLY_BUSY 1", status));
+      end
+
+      // A read returns STATUS as it stands in its setup phase, so this one, set up eight pclk
+      // edges after the write completed, sees APPLY_BUSY after the longest handshake.
+      while (pclk_edges < write_edge + 7) begin
+        @(posedge pclk);
+        #1;
+      end
+      apb_read(ADDR_STATUS, status);
+      if (apb_start_edge != write_edge + 8) begin
+        fatal($sformatf("bench: STATUS read set up %0d pclk edges after the APPLY write, not 8",
+                        apb_start_edge - write_edge));
+      end
+      if (status[0]) begin
+        fatal($sformatf("STATUS %h 8 pclk cycles after the APPLY write: APPLY_BUSY still set", status));
+      end else if (status != 32'h2) begin
+        fail($sformatf("STATUS %h after the first APPLY was captured, expected 2", status));
+      end
+
+      // the next TUSER pixel takes the new set
+      fill_all();
+      short_frame_check();
+      frame = frame_count;
+      if (frame_alive[frame].size() != 1 || frame_alive[frame][0] != set_id) begin
+        fail($sformatf("frame %0d after the first APPLY: %0d sets still fit, expected only set %0d", frame,
+                       frame_alive[frame].size(), set_id));
+      end
+      finish_run(16);
+    endtask
   endclass
 
   bench_env env = new();
@@ -1673,6 +1841,7 @@ module sr_tb;
   end
 
   always @(posedge pclk) begin
+    pclk_edges++;
     if (!presetn) begin
       apb_assert_edge++;
       apb_release_edge = 0;
@@ -1710,6 +1879,7 @@ module sr_tb;
         apb_done_in_core_reset++;
       end
       env.apb_check(apb_current, apb_prdata, apb_pslverr);
+      apb_done_edge = pclk_edges;
       if (apb_current.tag >= 0) begin
         apb_result_data[apb_current.tag] = apb_prdata;
         apb_result_error[apb_current.tag] = apb_pslverr;
@@ -1735,6 +1905,7 @@ module sr_tb;
         apb_paddr <= apb_current.address;
         apb_pwrite <= apb_current.write;
         apb_pwdata <= apb_current.data;
+        apb_start_edge = pclk_edges;
         apb_state = 1;
       end else begin
         apb_psel <= 1'b0;
@@ -1750,10 +1921,15 @@ module sr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case=%s", power_up_case));
     void'($urandom(seed));
     foreach (held[slot]) begin
       held[slot] = 32'h0;
     end
+    if (test_name == "power_up") begin
+      env.plan_power_up();
+    end
+    clocks_planned = 1'b1;
     $display("run %s seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
     case (test_name)
       "workload": begin
@@ -1803,6 +1979,10 @@ module sr_tb;
       "random": begin
         cycle_limit = 60000;
         env.run_random();
+      end
+      "power_up": begin
+        cycle_limit = 20000;
+        env.run_power_up();
       end
       default: env.fatal($sformatf("unknown run %s", test_name));
     endcase
