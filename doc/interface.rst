@@ -232,11 +232,13 @@ configured start values, and the pixel after a TLAST starts a new row.
 The input takes at most one beat every second cycle, so ``pix_in_tready`` is
 low in the cycle after every transfer. It is high only when there is room for
 one more pixel ahead of the tap scheduler and a delay memory entry is free.
-Back-pressure on ``pix_out_tready`` therefore stops the input after a while
-and no pixel is lost. The output has no minimum spacing and can present beats
-in consecutive cycles, for example when ``pix_out_tready`` returns after
-back-pressure. The latency from input to output is not fixed, because fills
-take bank cycles from the pixel reads.
+Back-pressure on ``pix_out_tready`` therefore stops the input with at most 22
+pixels inside the block, and no pixel is lost. The output has no minimum
+spacing and can present beats in consecutive cycles, for example when
+``pix_out_tready`` returns after back-pressure. The latency from input to
+output is not fixed, because fills take bank cycles from the pixel reads.
+With ``pix_out_tready`` high, a pixel leaves within 200 ``clk`` cycles of its
+acceptance, whatever the fills.
 
 
 Tile fills
@@ -246,7 +248,8 @@ The eight banks hold a window of 64 by 32 quads of the D16 shadow map. A
 quad is 2 by 2 texels. Texel (tx, ty) of the map lies in quad
 (tx div 2, ty div 2) at position (tx mod 2, ty mod 2), and we write the
 position inside the quad as (x, y). A fill beat carries two horizontally
-adjacent quads, an even one and the odd one to its right.
+adjacent quads, an even one and the odd one to its right. ``fill_tready`` is
+low for at most five cycles after each beat that it takes.
 
 ========  ===============================
 Bits      Texel (16-bit unorm depth)
@@ -421,7 +424,7 @@ Errors
 Reads never fail. Writes end with PSLVERR in the cases below, and then change
 nothing. A write changes a register exactly when it ends with PSLVERR low.
 The condition uses APPLY_BUSY as it stands in the cycle before the transfer
-completes.
+completes, and a read of STATUS returns the flags as they stand in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -472,8 +475,11 @@ STATUS
 ~~~~~~
 
 STATUS shows three flags. STAGED and CORE_RESET are brought over from the
-core clock through two-flop synchronizers, so they follow the core two to
-three ``pclk`` cycles late. The APB reset does not clear them.
+core clock through two-flop synchronizers, so a read that completes at
+``pclk`` edge n shows them as the core had them at edge n - 3, or n - 4 when a
+synchronizer's first stage misses the change. A change reaches the first
+stage within one ``clk`` period, so only a change made less than that before
+edge n - 3 can be missed. The APB reset does not clear them.
 
 =====  ===========  ====================================================
 Bit    Flag         Set while
@@ -481,7 +487,7 @@ Bit    Flag         Set while
 0      APPLY_BUSY   an APPLY request is up, or its acknowledge has not
                     yet fallen as seen from ``pclk``
 1      STAGED       the core holds a captured set whose first pixel has
-                    not yet reached the output register
+                    not yet left the compositor for the output port
 2      CORE_RESET   the core domain is in reset
 =====  ===========  ====================================================
 
@@ -499,12 +505,18 @@ sequence as seen at the registers is:
 2. The core captures the registers as soon as it is out of reset and holds no
    staged set. STAGED then reads 1.
 3. APPLY_BUSY falls when the handshake has completed. With an immediate
-   capture this takes five ``pclk`` cycles, and it must not take more than
-   eight. While the core is in reset or still holds an earlier staged set, the
-   request waits and APPLY_BUSY stays high.
+   capture APPLY_BUSY is 1 for the five ``pclk`` cycles after the edge at
+   which the write completes, and never for more than eight. While the core
+   is in reset or still holds an earlier staged set, the request waits and
+   APPLY_BUSY stays high. A request that waits is captured in the first
+   ``clk`` cycle in which the core is out of reset and holds no staged set,
+   and APPLY_BUSY then falls within eight ``pclk`` cycles of the capture.
 4. The first pixel with TUSER accepted at ``pix_in`` after the capture takes
    the staged set, and so does its whole frame. STAGED falls when that pixel
-   reaches the output register, so at the latest when it leaves ``pix_out``.
+   leaves the compositor for the output port. The output port holds that
+   pixel behind the one on ``pix_out``, so STAGED falls at the earliest once
+   the pixel ahead is on ``pix_out`` and at the latest once the TUSER pixel
+   itself is.
 
 The staged set is taken by exactly one frame, the first whose TUSER pixel
 is accepted after the capture. Seen from the ports:
@@ -516,8 +528,8 @@ is accepted after the capture. Seen from the ports:
   either, and the order is free.
 
 In every case the whole frame uses one set. A second APPLY, written while
-STAGED still reads 1, waits until the first set's TUSER pixel has reached the
-output register and is captured then. Until that happens the registers stay
+STAGED still reads 1, waits until the first set's TUSER pixel has left the
+compositor for the output port and is captured then. Until that happens the registers stay
 locked. Software must therefore not leave a second APPLY pending on a
 stopped pixel stream when it still needs to change the registers.
 
@@ -531,7 +543,8 @@ synchronizer's output) and a logic reset (the port reset one flop later).
 The ready of each port clears on the port reset, so it is already low when
 the logic behind it first sees its reset, and it returns one edge after the
 logic reset ends. No flip-flop has an asynchronous reset, and both clocks
-must run during either reset.
+must run during either reset. Outside the resets either clock may stop, and
+the block resumes when it runs again.
 
 The tables count edges of the domain's own clock. Edge 1 is the first edge
 that samples the pin's new level. Because the pin is asynchronous, that is
@@ -572,9 +585,9 @@ Core reset
 The core reset clears the pixel pipeline, the tap scheduler, the fill
 register, the delay memory pointers, the staged and active configuration sets
 and the handshake's acknowledge. Pixels and fill beats that were in flight
-are lost. A fill beat accepted before the reset may or may not have been
-written, and each of its quads then holds either the old or the new data,
-whole. The banks and the delay memory keep their contents. The ISP bus keeps
+are lost. A fill beat accepted in the 16 ``clk`` cycles before edge 4 may or
+may not have been written, and each of its quads then holds either the old or
+the new data, whole. The banks and the delay memory keep their contents. The ISP bus keeps
 passing, and the APB side keeps working, with CORE_RESET reading 1.
 
 Because the active set is cleared to zero, pixels after a core reset are
@@ -702,7 +715,7 @@ Requests that meet
        takes it.
    * - Second APPLY while a staged set is pending
      - Waits with APPLY_BUSY high and is captured once the first set's TUSER
-       pixel has reached the output register.
+       pixel has left the compositor for the output port.
    * - Register write and capture
      - Cannot meet, because writes are refused while APPLY_BUSY is high.
    * - APPLY while the core is in reset
