@@ -643,8 +643,8 @@ shift hold unchecked. The flow's own constraints leave ``scan_en`` free, so
 that placement and repair see the gated registers in both uses of the clock
 (review R7).
 
-The ``clk`` tree enters on the west edge and is built on M5 and above, with
-doubled spacing on its trunk. The SRAM clock pins join the register tree.
+The ``clk`` tree enters on the west edge and is routed on M4 to M7 with the
+default width and spacing. The SRAM clock pins join the register tree.
 
 
 Floorplan
