@@ -236,7 +236,7 @@ east edge lie anywhere within its range.
      - west, y 2.2 to 54.1
      - M4
      -
-     - ``presetn`` bounded to one ``pclk`` period
+     - ``presetn`` bounded to one ``clk`` period
    * - ``clk``, ``rst_n``
      - west, y 74.1 to 126.1
      - M4
@@ -338,8 +338,9 @@ reach each instance's ``clk`` pin about 380 ps (SS) before it reaches the
 SoC's own registers on the block's ports. The Liberty's tree arcs give the
 top's timing the same figure.
 
-Both resets are synchronized inside the block, so the SoC can drive them
-from any source. Both clocks must run during either reset. The block's
+Both resets are synchronized inside the block, ``rst_n`` on ``clk`` and
+``presetn`` on both ``pclk`` and ``clk``, so the SoC can drive them from any
+source. Both clocks must run during either reset. The block's
 ports follow each reset as below, in edges of the reset's own clock, where
 edge 1 is the first edge that samples the pin's new level. The interface
 document, section *Resets*, gives the derivation of the lengths and the
@@ -366,12 +367,16 @@ behaviour edge by edge.
      - edge 5: ``apb_pready`` high. Edge 6: earliest transfer.
 
 At power-up both resets are asserted with both clocks running and held for
-their minimum lengths, and they may be released in either order. Software
-then configures the block as in `Software`_. After a core reset alone the
+their minimum lengths, and they may be released in either order. No APPLY
+request left over from power-up is then taken. Software then configures the
+block as in `Software`_. After a core reset alone the
 APB side keeps its registers and STATUS.CORE_RESET reads 1 until the core is
 out of reset. A staged set is lost with the core reset, so software must
 write CTRL.APPLY again once CORE_RESET reads 0. After an APB reset alone the
-registers read 0 and the core keeps processing with its active set. The ISP
+registers read 0 and the core keeps processing with its active set. The core
+takes no APPLY request from ``clk`` edge 3 after ``presetn`` falls to
+``clk`` edge 6 after it rises, so a request that it has not captured by then
+is dropped. The ISP
 bus passes throughout either reset.
 
 

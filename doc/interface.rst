@@ -529,17 +529,20 @@ is accepted after the capture. Seen from the ports:
 
 In every case the whole frame uses one set. A second APPLY, written while
 STAGED still reads 1, waits until the first set's TUSER pixel has left the
-compositor for the output port and is captured then. Until that happens the registers stay
-locked. Software must therefore not leave a second APPLY pending on a
-stopped pixel stream when it still needs to change the registers.
+compositor for the output port and is captured then. Until that happens the
+registers stay locked. Software must therefore not leave a second APPLY
+pending on a stopped pixel stream when it still needs to change the
+registers.
 
 
 Resets
 ------
 
 Both resets are asserted asynchronously and pass a two-flop synchronizer in
-their own domain. Each domain then has two reset levels: a port reset (the
-synchronizer's output) and a logic reset (the port reset one flop later).
+their own domain. ``presetn`` also passes one on ``clk``, through which the
+core holds off the capture of an APPLY request (see `APB reset`_). Each
+domain then has two reset levels: a port reset (the synchronizer's output)
+and a logic reset (the port reset one flop later).
 The ready of each port clears on the port reset, so it is already low when
 the logic behind it first sees its reset, and it returns one edge after the
 logic reset ends. No flip-flop has an asynchronous reset, and both clocks
@@ -587,8 +590,9 @@ register, the delay memory pointers, the staged and active configuration sets
 and the handshake's acknowledge. Pixels and fill beats that were in flight
 are lost. A fill beat accepted in the 16 ``clk`` cycles before edge 4 may or
 may not have been written, and each of its quads then holds either the old or
-the new data, whole. The banks and the delay memory keep their contents. The ISP bus keeps
-passing, and the APB side keeps working, with CORE_RESET reading 1.
+the new data, whole. The banks and the delay memory keep their contents. The
+ISP bus keeps passing, and the APB side keeps working, with CORE_RESET
+reading 1.
 
 Because the active set is cleared to zero, pixels after a core reset are
 processed with all-zero configuration until an APPLY has been captured and
@@ -630,15 +634,37 @@ APB reset
 An access that is in its access phase while ``apb_pready`` is low waits and
 completes at the first edge with ``apb_pready`` high. A write that completes
 at edge 3 or earlier of the assertion takes effect and is then cleared by the
-reset. An APPLY written at edge 3 raises the request for one ``pclk`` cycle,
-so the core may capture the set from before the reset, whole.
+reset. An APPLY written at edge 2 or 3 raises the request, but the core never
+captures it. One written at edge 1 is captured only when ``presetn`` reaches
+the core's synchronizer late against the APB side's, and then with the whole
+set from before the reset.
 
-The core keeps its active and staged sets and goes on processing pixels. The
-request is cleared one ``pclk`` edge before the registers, and the core sees
-it fall within three ``clk`` cycles, so a capture that is under way takes
-either the whole set from before the reset or nothing. With ``presetn`` at
-its minimum length the handshake has settled before ``apb_pready`` returns,
-so APPLY_BUSY reads 0 at the first access after the reset.
+The core keeps its active and staged sets and goes on processing pixels. It
+takes no APPLY request while it sees the APB reset. Its own copy of
+``presetn`` passes a two-flop synchronizer on ``clk``, and the edges below
+are ``clk`` edges, counted as in the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Edge
+     - After ``presetn`` falls
+     - After ``presetn`` rises
+   * - 2
+     - core sees the APB reset. The last capture can be made at this edge.
+     - core sees ``presetn`` high
+   * - 7
+     -
+     - earliest capture
+
+A request that is waiting when ``presetn`` falls is therefore dropped, and a
+capture that is under way takes either the whole set from before the reset or
+nothing. The earliest APPLY write after the reset completes at ``pclk`` edge
+6, long after the core takes requests again, so software sees no other
+effect. With ``presetn`` at its minimum length the handshake has settled
+before ``apb_pready`` returns, so APPLY_BUSY reads 0 at the first access
+after the reset.
 
 Both resets
 ~~~~~~~~~~~
@@ -646,8 +672,16 @@ Both resets
 When both resets overlap, each acts as described above and the order in
 which they start or end is free. When the APB side leaves reset first, an
 APPLY written while the core is still in reset waits and is captured when the
-core leaves reset. When the core leaves reset first, there is no request to
-capture.
+core leaves reset. When the core leaves reset first, it captures no request.
+
+A request left over from power-up or from scan leaves no staged set when
+``presetn`` falls before ``rst_n`` rises, whatever the order and overlap
+otherwise. The core takes no request while it sees ``presetn`` low, the APB
+reset clears the request meanwhile, and the core reset clears any set captured
+before it. At power-up both resets are asserted together, so this always
+holds there. After scan, a core reset that has ended before ``presetn`` falls
+lets the core capture a request left over from the shifted state, and that
+set then stays staged until a TUSER pixel takes it.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -725,8 +759,9 @@ Requests that meet
        reset is captured then. Otherwise the APPLY is lost and CORE_RESET
        shows it.
    * - APB reset during an APPLY
-     - The core either completed the capture, and the staged set is the whole
-       set from before the reset, or it makes none.
+     - A capture made by ``clk`` edge 2 of the reset takes the whole set from
+       before the reset. Otherwise the request is dropped and the core makes
+       no capture.
    * - Delay memory write and read
      - The single port writes on even cycles and reads on odd ones, counted
        from the core reset. A read and a write never meet, and the effect is

@@ -452,14 +452,14 @@ The configuration exists in three forms:
 * the active copies, one for each unit that uses the configuration.
 
 Writing CTRL.APPLY raises a request on ``pclk``. The request passes a two-flop
-synchronizer into ``clk``. When the core is out of reset and holds no staged
-set, it copies the held registers (354 bits, clock gated) into the staged set
-and raises its acknowledge. The acknowledge passes a synchronizer back to
-``pclk``, which drops the request, and the core then drops the acknowledge.
-While the request is up, writes to the registers end with PSLVERR, so the
-data being copied never change. The held set crosses between the clocks
-unsynchronized, qualified by the synchronized request. Status returns to
-``pclk`` as single-bit synchronized flags only.
+synchronizer into ``clk``. When the core is out of reset, does not see the APB
+reset and holds no staged set, it copies the held registers (354 bits, clock
+gated) into the staged set and raises its acknowledge. The acknowledge passes
+a synchronizer back to ``pclk``, which drops the request, and the core then
+drops the acknowledge. While the request is up, writes to the registers end
+with PSLVERR, so the data being copied never change. The held set crosses
+between the clocks unsynchronized, qualified by the synchronized request.
+Status returns to ``pclk`` as single-bit synchronized flags only.
 
 The staged set has three states on ``clk``:
 
@@ -493,10 +493,12 @@ Resets
 ------
 
 Both resets are asserted asynchronously by the SoC, pass an ``sr_sync`` in
-their own domain and then act synchronously. No flip-flop has an asynchronous
-reset. In each domain the synchronizer's output is the port reset
-(``rst_port``, ``rst_apb_port``) and a copy one flop later is the logic reset
-(``rst_core``, ``rst_apb``). The port ready registers clear on either of
+their own domain and then act synchronously. ``presetn`` also passes a second
+``sr_sync`` on ``clk`` (``u_apb_rst_core_sync``), the core's copy of the APB
+reset, which only holds off the capture of an APPLY request. No flip-flop has
+an asynchronous reset. In each domain the synchronizer's output is the port
+reset (``rst_port``, ``rst_apb_port``) and a copy one flop later is the logic
+reset (``rst_core``, ``rst_apb``). The port ready registers clear on either of
 them, so a port is already closed when the logic behind it first sees its
 reset, and it opens only after that logic has left reset. Everything else
 clears on the logic reset.
@@ -506,13 +508,24 @@ the delay memory pointers, the staged and active sets, the staged state and
 the acknowledge. The banks and the delay memory keep their contents, which
 are undefined after power-up. The ISP pipe passes data throughout.
 
-``presetn`` alone clears the request at the first edge of the port reset and
-the held registers one edge later, on the logic reset, and holds
-``apb_pready`` low, so an access waits until the reset ends. The core keeps
-its active and staged sets. Clearing the request one ``pclk`` edge (10 ns)
-before the registers matters when ``rst_n`` has deferred a capture (review
-R6). The core sees the request fall within three ``clk`` cycles, so it never
-captures registers that are being cleared.
+``presetn`` alone clears the request at edge 4 after the pin falls and the
+held registers at edge 5, one ``pclk`` edge (10 ns) apart (review R6), and
+holds ``apb_pready`` low, so an access waits until the reset ends. The core
+keeps its active and staged sets. It takes no request while its copy of
+``presetn`` is low and for four ``clk`` edges after that copy rises
+(``apb_reset_seen`` into ``sr_cfg_cdc``). It therefore never captures
+registers that are being cleared, and it drops a request that waits when
+``presetn`` falls. A request that comes out of power-up or scan high leaves
+no staged set, provided that ``presetn`` falls before ``rst_n`` rises
+(interface document, section *Resets*).
+
+The hold-off is long enough with ``presetn`` at its minimum of four ``pclk``
+cycles and every path at its bound of one ``clk`` period. Counted in ``clk``
+edges after ``presetn`` rises, the APB side clears the request at the latest
+one ``clk`` period after the rise, and the request reaches the core's request
+synchronizer one period later, by edge 3. The synchronizer shows it low from
+edge 4, or from edge 5 when its first stage misses the change. The core takes
+requests again at edge 7, so at least one edge is left to spare.
 
 When both resets overlap, each does what it does alone, in either order. Both
 clocks must run during either reset, because each reset's effect on the
@@ -614,8 +627,10 @@ it changes at the earliest one ``pclk`` cycle after the request falls, while
 the core sees the request fall within three ``clk`` cycles.
 
 The only timing exceptions are these crossings, the reset inputs into their
-synchronizers (bounded the same way), and the case analysis on ``scan_en`` by
-mode. The scheduler loop and the ISP stages carry none.
+synchronizers, and the case analysis on ``scan_en`` by mode. Both reset
+inputs are bounded to one ``clk`` period, because ``rst_n`` enters the core's
+synchronizer and ``presetn`` reaches two, the APB side's and the core's copy.
+The scheduler loop and the ISP stages carry none.
 
 Test and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
