@@ -709,17 +709,20 @@ down and APPLY_BUSY has fallen. This also makes CORE_RESET visible on
      - Time
    * - Pin low to acknowledge cleared, at most 5 ``clk`` cycles
      - 5.6 ns
-   * - Acknowledge cleared to low at the APB synchronizer's output, at most
-       3 ``pclk`` cycles
+   * - Acknowledge register to the APB synchronizer's first stage, at most one
+       ``clk`` period (the constraints' bound)
+     - 1.1 ns
+   * - First stage to low at the APB synchronizer's output, at most 3
+       ``pclk`` cycles
      - 30.0 ns
    * - Less pin high to the core's first running edge (release edge 4), at
        least 3 ``clk`` cycles
      - -3.3 ns
    * - Pin low time needed
-     - 32.3 ns
+     - 33.4 ns
 
-32.3 ns is 30 ``clk`` cycles. The minimum of 32 cycles leaves two cycles for
-clock skew and synchronizer settling.
+33.4 ns is 31 ``clk`` cycles, rounded up. The minimum of 32 cycles (35.6 ns)
+then leaves 2.2 ns for clock skew and synchronizer settling.
 
 
 Requests that meet

@@ -619,9 +619,11 @@ Clock crossings and exceptions
 The paths between ``clk`` and ``pclk`` are the request and acknowledge, the
 status flags, and the held set. Each single-bit crossing passes an
 ``sr_sync``. The held set is sampled on ``clk`` only while the synchronized
-request is up. Every crossing path is bounded by a ``set_max_delay`` of one
-destination period with clock latency ignored, and has no hold check. For the
-held set that bound is one ``clk`` period, which is well inside its margins.
+request is up. Every crossing path, in either direction, is bounded by a
+``set_max_delay`` of one ``clk`` period with clock latency ignored, and has no
+hold check. The minimum ``rst_n`` length counts that bound on the
+acknowledge's path (interface document, section *Resets*). For the held set
+the bound is well inside its margins.
 The set is stable at least two ``pclk`` cycles before the request rises, and
 it changes at the earliest one ``pclk`` cycle after the request falls, while
 the core sees the request fall within three ``clk`` cycles.
