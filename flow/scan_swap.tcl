@@ -13,6 +13,16 @@ if {$scan_enable eq "NULL"} {
   error "scan: no scan_en net"
 }
 
+# The core's presetn synchronizer and its scan flag stay plain flops, so that they keep following
+# presetn and scan_en through a shift (Specification, Resets).
+set plain_flops {u_apb_rst_core_sync.* apb_reset_pending*}
+proc plain_flop {name} {
+  foreach pattern $::plain_flops {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
 # Swap DFFHQN for SDFH
 # The masters differ in their pins (SE, SI), so every flop is made anew under
 # its own name and joined to its old nets. SDFH has only QN, like DFFHQN, so
@@ -21,6 +31,9 @@ set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+    continue
+  }
+  if {[plain_flop [$inst getName]]} {
     continue
   }
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -44,14 +57,16 @@ foreach inst [$block getInsts] {
 }
 
 # Every flop must now be a scan flop.
-# The spare flops are scan flops already, with their clock tied low, and
-# stay out of the chains.
+# The spare flops are scan flops already and stay out of the chains.
 set plain {}
+set kept_plain 0
 set domains {}
 set spare_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match spare_* [$inst getName]]} {
+  if {[plain_flop [$inst getName]] && [string match DFFHQN* $master_name]} {
+    incr kept_plain
+  } elseif {[string match spare_* [$inst getName]]} {
     if {[string match SDFH* $master_name]} {
       incr spare_flops
     }
@@ -64,7 +79,10 @@ foreach inst [$block getInsts] {
 if {[llength $plain] > 0} {
   error "scan: [llength $plain] flops without a scan twin, first [lrange $plain 0 4]"
 }
-puts "scan: $swapped flops swapped, $spare_flops spare flops left out"
+if {$kept_plain != 3} {
+  error "scan: $kept_plain plain flops kept where the core's presetn synchronizer and scan flag are 3"
+}
+puts "scan: $swapped flops swapped, $kept_plain kept plain, $spare_flops spare flops left out"
 set report [open $flow_dir/scan_flops.txt w]
 dict for {domain count} $domains {
   if {$domain eq ""} {

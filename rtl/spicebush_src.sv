@@ -95,17 +95,18 @@ module spicebush_src
     rst_apb <= rst_apb_port;
   end
 
-  // APB reset as the core sees it. The APPLY request and its synchronizer hold any value until the
-  // APB side's logic reset clears the request, four pclk edges after presetn falls, and at power-up
-  // or after scan the core may already run by then. presetn therefore also passes a two-flop
-  // synchronizer on clk, and the core takes no request while that shows presetn low and for four
-  // clk edges after it shows it high again. With presetn held for its minimum of four pclk cycles,
-  // the request is cleared at the latest a clock-to-output delay after presetn rises, and the
-  // core's request synchronizer shows it low at most three clk edges later. presetn_core_synced
-  // rises at the earliest one clk edge after presetn, so the four trailing edges cover that with
-  // two edges to spare.
+  // APB reset as the core sees it
+  // The APPLY request and its synchronizer hold any value after power-up or scan until the APB
+  // side's reset clears the request, and the core may run before that. So the core takes no
+  // request while its own synchronizer shows presetn low, for four clk edges after it shows it high
+  // again, and from any scan shift until it next shows presetn low. With presetn held for its
+  // minimum of four pclk cycles, the request is cleared at the latest a clock-to-output delay after
+  // presetn rises, and the request synchronizer shows it low at most three clk edges later, inside
+  // the four trailing edges. The synchronizer and the scan flag are plain flops outside the scan
+  // chains, so that they keep following presetn and scan_en through a shift.
   logic       presetn_core_synced;
   logic [3:0] apb_reset_trail;
+  logic       apb_reset_pending;
   logic       apb_reset_seen;
 
   sr_sync #(.WIDTH(1)) u_apb_rst_core_sync (
@@ -114,12 +115,13 @@ module spicebush_src
     .q   (presetn_core_synced)
   );
 
-  // No reset: the trail follows presetn alone and is flushed within four edges of any start state.
+  // no reset: both follow presetn and scan_en alone
   always_ff @(posedge clk) begin
-    apb_reset_trail <= {apb_reset_trail[2:0], ~presetn_core_synced};
+    apb_reset_trail   <= {apb_reset_trail[2:0], ~presetn_core_synced};
+    apb_reset_pending <= scan_en | (apb_reset_pending & presetn_core_synced);
   end
 
-  assign apb_reset_seen = ~presetn_core_synced | (|apb_reset_trail);
+  assign apb_reset_seen = ~presetn_core_synced | (|apb_reset_trail) | apb_reset_pending;
 
   // configuration
   sr_cfg_t cfg_held;
