@@ -340,11 +340,10 @@ top's timing the same figure.
 
 Both resets are synchronized inside the block, ``rst_n`` on ``clk`` and
 ``presetn`` on both ``pclk`` and ``clk``, so the SoC can drive them from any
-source. Both clocks must run during either reset. The block's
-ports follow each reset as below, in edges of the reset's own clock, where
-edge 1 is the first edge that samples the pin's new level. The interface
-document, section *Resets*, gives the derivation of the lengths and the
-behaviour edge by edge.
+source. Both clocks must run during either reset. The block's ports follow
+each reset as below, in edges of the reset's own clock, where edge 1 is the
+first edge that samples the pin's new level. The interface document, section
+*Resets*, gives the derivation of the lengths and the behaviour edge by edge.
 
 .. list-table::
    :header-rows: 1
@@ -369,15 +368,14 @@ behaviour edge by edge.
 At power-up both resets are asserted with both clocks running and held for
 their minimum lengths, and they may be released in either order. No APPLY
 request left over from power-up is then taken. Software then configures the
-block as in `Software`_. After a core reset alone the
-APB side keeps its registers and STATUS.CORE_RESET reads 1 until the core is
-out of reset. A staged set is lost with the core reset, so software must
-write CTRL.APPLY again once CORE_RESET reads 0. After an APB reset alone the
-registers read 0 and the core keeps processing with its active set. The core
-takes no APPLY request from ``clk`` edge 3 after ``presetn`` falls to
-``clk`` edge 6 after it rises, so a request that it has not captured by then
-is dropped. The ISP
-bus passes throughout either reset.
+block as in `Software`_. After a core reset alone the APB side keeps its
+registers and STATUS.CORE_RESET reads 1 until the core is out of reset. A
+staged set is lost with the core reset, so software must write CTRL.APPLY
+again once CORE_RESET reads 0. After an APB reset alone the registers read 0
+and the core keeps processing with its active set. The core takes no APPLY
+request from ``clk`` edge 3 after ``presetn`` falls to ``clk`` edge 6 after it
+rises, so a request that it has not captured by then is dropped. The ISP bus
+passes throughout either reset.
 
 
 ISP bus
@@ -407,16 +405,18 @@ within 13.5 um of the north edge (to the far side of the cell). During scan shif
 Scan
 ----
 
-``scan_en`` is 0 in functional operation. When it is 1, every clock gate
-passes the clock, the SRAMs are disabled, and the flops form the 16 chains
-below. Each chain stays within one clock domain, so the block needs no
-lockup latches, and the test controller must shift each chain on its own
-clock. The scan flops drive the chain from their inverted output, so the
+``scan_en`` is 0 in functional operation. Every flop but three is a scan flop.
+The core's synchronizer on ``presetn`` (two flops) and its scan flag stay
+plain flops, so that they follow ``presetn`` and ``scan_en`` through a shift.
+When ``scan_en`` is 1, every clock gate passes the clock, the SRAMs are
+disabled, and the scan flops other than the spares (see `Spare cells`_) form
+the 16 chains below. Each chain stays within one clock domain, so the block
+needs no lockup latches, and the test controller must shift each chain on its
+own clock. The scan flops drive the chain from their inverted output, so the
 data are inverted at every flop, and a chain of odd length delivers the
 inverse of what was shifted in. The lengths are those of R9's final netlist
-(R4's, R5's and R8's had the same),
-traced from each ``scan_in`` port in ``spicebush_src_chains.txt``, which also
-gives every chain's flop order.
+(R4's, R5's and R8's had the same), traced from each ``scan_in`` port in
+``spicebush_src_chains.txt``, which also gives every chain's flop order.
 
 .. list-table::
    :header-rows: 1

@@ -636,8 +636,8 @@ completes at the first edge with ``apb_pready`` high. A write that completes
 at edge 3 or earlier of the assertion takes effect and is then cleared by the
 reset. An APPLY written at edge 2 or 3 raises the request, but the core never
 captures it. One written at edge 1 is captured only when ``presetn`` reaches
-the core's synchronizer late against the APB side's, and then with the whole
-set from before the reset.
+the core's synchronizer later than the APB side's, and then with the whole set
+from before the reset.
 
 The core keeps its active and staged sets and goes on processing pixels. It
 takes no APPLY request while it sees the APB reset. Its own copy of
@@ -674,14 +674,11 @@ which they start or end is free. When the APB side leaves reset first, an
 APPLY written while the core is still in reset waits and is captured when the
 core leaves reset. When the core leaves reset first, it captures no request.
 
-A request left over from power-up or from scan leaves no staged set when
-``presetn`` falls before ``rst_n`` rises, whatever the order and overlap
-otherwise. The core takes no request while it sees ``presetn`` low, the APB
-reset clears the request meanwhile, and the core reset clears any set captured
-before it. At power-up both resets are asserted together, so this always
-holds there. After scan, a core reset that has ended before ``presetn`` falls
-lets the core capture a request left over from the shifted state, and that
-set then stays staged until a TUSER pixel takes it.
+A request left over from power-up or from scan is never captured. The core
+takes no request while it sees ``presetn`` low, and after a scan shift none
+until it has seen ``presetn`` low. After scan this holds whatever the order
+and overlap of the two resets. At power-up both resets are asserted together,
+and they may be released in either order.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -783,7 +780,11 @@ Scan
 ``scan_en`` must be 0 in functional operation. When it is 1, every clock gate
 passes the clock, the SRAMs are disabled so that shifting never reads or
 writes them, and the flip-flops form 16 chains from ``scan_in`` to
-``scan_out``, each on one of the two clocks. The chains are stitched during
-layout, and the integration notes (section *Scan*) give their clocks. In the
-RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. After scan the state
-is arbitrary, so both resets must be applied before functional operation.
+``scan_out``, each on one of the two clocks. Three flops on ``clk`` stay
+outside the chains, so that they follow ``presetn`` and ``scan_en`` through a
+shift. They are the core's synchronizer on ``presetn`` and a flag that
+``scan_en`` sets. The chains are stitched during layout, and the integration
+notes (section *Scan*) give their clocks. In the RTL ``scan_in`` is unused
+and ``scan_out`` is tied to 0. After scan the state is arbitrary, so both
+resets must be applied before functional operation. After a scan shift the
+core takes no APPLY request until the APB reset has been applied.

@@ -515,9 +515,13 @@ keeps its active and staged sets. It takes no request while its copy of
 ``presetn`` is low and for four ``clk`` edges after that copy rises
 (``apb_reset_seen`` into ``sr_cfg_cdc``). It therefore never captures
 registers that are being cleared, and it drops a request that waits when
-``presetn`` falls. A request that comes out of power-up or scan high leaves
-no staged set, provided that ``presetn`` falls before ``rst_n`` rises
-(interface document, section *Resets*).
+``presetn`` falls. A flag (``apb_reset_pending``) also holds the capture off
+from a scan shift until the core's copy shows ``presetn`` low. The
+synchronizer and the flag are plain flops outside the scan chains (section
+*Test and clock gating*). At power-up the flag comes up in any state, but
+both resets are asserted together, so the core sees ``presetn`` low before it
+leaves reset. A request that comes out of power-up or scan high is therefore
+never captured (interface document, section *Resets*).
 
 The hold-off is long enough with ``presetn`` at its minimum of four ``pclk``
 cycles and every path at its bound of one ``clk`` period. Counted in ``clk``
@@ -637,14 +641,16 @@ The scheduler loop and the ISP stages carry none.
 Test and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every flip-flop is a scan flop. There are 16 chains, 15 on ``clk`` and one on
-``pclk``, each within one clock domain, so no lockup latches are needed. The
-chains are stitched after global placement, and no chain ends on a
-synchronizer's first stage. Flops behind one clock gate are kept together in
-a chain, and both the groups and the flops within a group follow a serpentine
-path over the core, so that a scan link rarely joins a gated and a free
-register. Such a link crosses the skew between two branches of the tree and
-needs hold buffers.
+Every flip-flop but three is a scan flop. The core's synchronizer on
+``presetn`` (two flops) and its scan flag (``apb_reset_pending``) stay plain
+flops outside the chains, so that they follow ``presetn`` and ``scan_en``
+through a shift. There are 16 chains, 15 on ``clk`` and one on ``pclk``, each
+within one clock domain, so no lockup latches are needed. The chains are
+stitched after global placement, and no chain ends on a synchronizer's first
+stage. Flops behind one clock gate are kept together in a chain, and both the
+groups and the flops within a group follow a serpentine path over the core, so
+that a scan link rarely joins a gated and a free register. Such a link crosses
+the skew between two branches of the tree and needs hold buffers.
 
 Clock gates sit on every register group of 16 bits or more with one load
 enable, such as the gather slots, the configuration sets and the filter
