@@ -450,8 +450,8 @@ the period outside the block (2,000 ps), with ``scan_en`` timed from
 the ``scan_en`` port, so the clock gates' test enables are timed from
 ``scan_en``. The functional ports keep their functional external delays in
 shift mode, and the crossings between the clocks are bounded as in
-``func``. After scan the state is arbitrary, so both resets must be applied
-before functional operation.
+``func``. What must follow a scan test before functional operation is given in
+the interface document, section *Scan*.
 
 
 Spare cells
@@ -1034,9 +1034,10 @@ being the worst one, which the delay memory's position makes likely.
 Software
 --------
 
-After power-up or a core reset, software writes the configuration registers,
-writes CTRL.APPLY, and fills every quad of the window that the first frame
-reads before that frame starts. The banks hold undefined data after power-up
-and keep their contents through both resets. The ordering rules for fills,
+After power-up, a scan test or a core reset, software writes the
+configuration registers, writes CTRL.APPLY, and fills every quad of the window
+that the first frame reads before that frame starts. The banks keep their
+contents through both resets, and hold undefined data otherwise as the
+interface document, section *Scan*, gives for scan. The ordering rules for fills,
 APPLY and resets are given in the interface document, section *Requests that
 meet*.

@@ -488,7 +488,8 @@ Bit    Flag         Set while
                     yet fallen as seen from ``pclk``
 1      STAGED       the core holds a captured set whose first pixel has
                     not yet left the compositor for the output port
-2      CORE_RESET   the core domain is in reset
+2      CORE_RESET   the core's logic reset is asserted, from edge 3
+                    after ``rst_n`` falls to edge 3 after it rises
 =====  ===========  ====================================================
 
 Once APPLY_BUSY reads 0 it stays 0 until the next accepted APPLY write.
@@ -785,6 +786,7 @@ outside the chains, so that they follow ``presetn`` and ``scan_en`` through a
 shift. They are the core's synchronizer on ``presetn`` and a flag that
 ``scan_en`` sets. The chains are stitched during layout, and the integration
 notes (section *Scan*) give their clocks. In the RTL ``scan_in`` is unused
-and ``scan_out`` is tied to 0. After scan the state is arbitrary, so both
-resets must be applied before functional operation. After a scan shift the
-core takes no APPLY request until the APB reset has been applied.
+and ``scan_out`` is tied to 0. After scan the state is arbitrary, the bank
+contents included, so both resets must be applied and the window filled again
+before functional operation. After a scan shift the core takes no APPLY
+request until the APB reset has been applied.
