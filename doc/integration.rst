@@ -1036,8 +1036,8 @@ Software
 
 After power-up, a scan test or a core reset, software writes the
 configuration registers, writes CTRL.APPLY, and fills every quad of the window
-that the first frame reads before that frame starts. The banks keep their
-contents through both resets, and hold undefined data otherwise as the
-interface document, section *Scan*, gives for scan. The ordering rules for fills,
+that the first frame reads before that frame starts. The banks hold undefined
+data after power-up and after a scan test, and keep their contents through both
+resets. The ordering rules for fills,
 APPLY and resets are given in the interface document, section *Requests that
 meet*.
