@@ -232,11 +232,13 @@ configured start values, and the pixel after a TLAST starts a new row.
 The input takes at most one beat every second cycle, so ``pix_in_tready`` is
 low in the cycle after every transfer. It is high only when there is room for
 one more pixel ahead of the tap scheduler and a delay memory entry is free.
-Back-pressure on ``pix_out_tready`` therefore stops the input after a while
-and no pixel is lost. The output has no minimum spacing and can present beats
-in consecutive cycles, for example when ``pix_out_tready`` returns after
-back-pressure. The latency from input to output is not fixed, because fills
-take bank cycles from the pixel reads.
+Back-pressure on ``pix_out_tready`` therefore stops the input with at most 22
+pixels inside the block, and no pixel is lost. The output has no minimum
+spacing and can present beats in consecutive cycles, for example when
+``pix_out_tready`` returns after back-pressure. The latency from input to
+output is not fixed, because fills take bank cycles from the pixel reads.
+With ``pix_out_tready`` high, a pixel leaves within 200 ``clk`` cycles of its
+acceptance, whatever the fills.
 
 
 Tile fills
@@ -246,7 +248,8 @@ The eight banks hold a window of 64 by 32 quads of the D16 shadow map. A
 quad is 2 by 2 texels. Texel (tx, ty) of the map lies in quad
 (tx div 2, ty div 2) at position (tx mod 2, ty mod 2), and we write the
 position inside the quad as (x, y). A fill beat carries two horizontally
-adjacent quads, an even one and the odd one to its right.
+adjacent quads, an even one and the odd one to its right. ``fill_tready`` is
+low for at most five cycles after each beat that it takes.
 
 ========  ===============================
 Bits      Texel (16-bit unorm depth)
@@ -421,7 +424,7 @@ Errors
 Reads never fail. Writes end with PSLVERR in the cases below, and then change
 nothing. A write changes a register exactly when it ends with PSLVERR low.
 The condition uses APPLY_BUSY as it stands in the cycle before the transfer
-completes.
+completes, and a read of STATUS returns the flags as they stand in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -472,8 +475,11 @@ STATUS
 ~~~~~~
 
 STATUS shows three flags. STAGED and CORE_RESET are brought over from the
-core clock through two-flop synchronizers, so they follow the core two to
-three ``pclk`` cycles late. The APB reset does not clear them.
+core clock through two-flop synchronizers, so a read that completes at
+``pclk`` edge n shows them as the core had them at edge n - 3, or n - 4 when a
+synchronizer's first stage misses the change. A change reaches the first
+stage within one ``clk`` period, so only a change made less than that before
+edge n - 3 can be missed. The APB reset does not clear them.
 
 =====  ===========  ====================================================
 Bit    Flag         Set while
@@ -481,8 +487,9 @@ Bit    Flag         Set while
 0      APPLY_BUSY   an APPLY request is up, or its acknowledge has not
                     yet fallen as seen from ``pclk``
 1      STAGED       the core holds a captured set whose first pixel has
-                    not yet reached the output register
-2      CORE_RESET   the core domain is in reset
+                    not yet left the compositor for the output port
+2      CORE_RESET   the core's logic reset is asserted, from edge 3
+                    after ``rst_n`` falls to edge 3 after it rises
 =====  ===========  ====================================================
 
 Once APPLY_BUSY reads 0 it stays 0 until the next accepted APPLY write.
@@ -499,12 +506,18 @@ sequence as seen at the registers is:
 2. The core captures the registers as soon as it is out of reset and holds no
    staged set. STAGED then reads 1.
 3. APPLY_BUSY falls when the handshake has completed. With an immediate
-   capture this takes five ``pclk`` cycles, and it must not take more than
-   eight. While the core is in reset or still holds an earlier staged set, the
-   request waits and APPLY_BUSY stays high.
+   capture APPLY_BUSY is 1 for the five ``pclk`` cycles after the edge at
+   which the write completes, and never for more than eight. While the core
+   is in reset or still holds an earlier staged set, the request waits and
+   APPLY_BUSY stays high. A request that waits is captured in the first
+   ``clk`` cycle in which the core is out of reset and holds no staged set,
+   and APPLY_BUSY then falls within eight ``pclk`` cycles of the capture.
 4. The first pixel with TUSER accepted at ``pix_in`` after the capture takes
    the staged set, and so does its whole frame. STAGED falls when that pixel
-   reaches the output register, so at the latest when it leaves ``pix_out``.
+   leaves the compositor for the output port. The output port holds that
+   pixel behind the one on ``pix_out``, so STAGED falls at the earliest once
+   the pixel ahead is on ``pix_out`` and at the latest once the TUSER pixel
+   itself is.
 
 The staged set is taken by exactly one frame, the first whose TUSER pixel
 is accepted after the capture. Seen from the ports:
@@ -516,22 +529,26 @@ is accepted after the capture. Seen from the ports:
   either, and the order is free.
 
 In every case the whole frame uses one set. A second APPLY, written while
-STAGED still reads 1, waits until the first set's TUSER pixel has reached the
-output register and is captured then. Until that happens the registers stay
-locked. Software must therefore not leave a second APPLY pending on a
-stopped pixel stream when it still needs to change the registers.
+STAGED still reads 1, waits until the first set's TUSER pixel has left the
+compositor for the output port and is captured then. Until that happens the
+registers stay locked. Software must therefore not leave a second APPLY
+pending on a stopped pixel stream when it still needs to change the
+registers.
 
 
 Resets
 ------
 
 Both resets are asserted asynchronously and pass a two-flop synchronizer in
-their own domain. Each domain then has two reset levels: a port reset (the
-synchronizer's output) and a logic reset (the port reset one flop later).
+their own domain. ``presetn`` also passes one on ``clk``, through which the
+core holds off the capture of an APPLY request (see `APB reset`_). Each
+domain then has two reset levels: a port reset (the synchronizer's output)
+and a logic reset (the port reset one flop later).
 The ready of each port clears on the port reset, so it is already low when
 the logic behind it first sees its reset, and it returns one edge after the
 logic reset ends. No flip-flop has an asynchronous reset, and both clocks
-must run during either reset.
+must run during either reset. Outside the resets either clock may stop, and
+the block resumes when it runs again.
 
 The tables count edges of the domain's own clock. Edge 1 is the first edge
 that samples the pin's new level. Because the pin is asynchronous, that is
@@ -572,10 +589,11 @@ Core reset
 The core reset clears the pixel pipeline, the tap scheduler, the fill
 register, the delay memory pointers, the staged and active configuration sets
 and the handshake's acknowledge. Pixels and fill beats that were in flight
-are lost. A fill beat accepted before the reset may or may not have been
-written, and each of its quads then holds either the old or the new data,
-whole. The banks and the delay memory keep their contents. The ISP bus keeps
-passing, and the APB side keeps working, with CORE_RESET reading 1.
+are lost. A fill beat accepted in the 16 ``clk`` cycles before edge 4 may or
+may not have been written, and each of its quads then holds either the old or
+the new data, whole. The banks and the delay memory keep their contents. The
+ISP bus keeps passing, and the APB side keeps working, with CORE_RESET
+reading 1.
 
 Because the active set is cleared to zero, pixels after a core reset are
 processed with all-zero configuration until an APPLY has been captured and
@@ -617,15 +635,37 @@ APB reset
 An access that is in its access phase while ``apb_pready`` is low waits and
 completes at the first edge with ``apb_pready`` high. A write that completes
 at edge 3 or earlier of the assertion takes effect and is then cleared by the
-reset. An APPLY written at edge 3 raises the request for one ``pclk`` cycle,
-so the core may capture the set from before the reset, whole.
+reset. An APPLY written at edge 2 or 3 raises the request, but the core never
+captures it. One written at edge 1 is captured only when ``presetn`` reaches
+the core's synchronizer later than the APB side's, and then with the whole set
+from before the reset.
 
-The core keeps its active and staged sets and goes on processing pixels. The
-request is cleared one ``pclk`` edge before the registers, and the core sees
-it fall within three ``clk`` cycles, so a capture that is under way takes
-either the whole set from before the reset or nothing. With ``presetn`` at
-its minimum length the handshake has settled before ``apb_pready`` returns,
-so APPLY_BUSY reads 0 at the first access after the reset.
+The core keeps its active and staged sets and goes on processing pixels. It
+takes no APPLY request while it sees the APB reset. Its own copy of
+``presetn`` passes a two-flop synchronizer on ``clk``, and the edges below
+are ``clk`` edges, counted as in the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Edge
+     - After ``presetn`` falls
+     - After ``presetn`` rises
+   * - 2
+     - core sees the APB reset. The last capture can be made at this edge.
+     - core sees ``presetn`` high
+   * - 7
+     -
+     - earliest capture
+
+A request that is waiting when ``presetn`` falls is therefore dropped, and a
+capture that is under way takes either the whole set from before the reset or
+nothing. The earliest APPLY write after the reset completes at ``pclk`` edge
+6, long after the core takes requests again, so software sees no other
+effect. With ``presetn`` at its minimum length the handshake has settled
+before ``apb_pready`` returns, so APPLY_BUSY reads 0 at the first access
+after the reset.
 
 Both resets
 ~~~~~~~~~~~
@@ -633,8 +673,13 @@ Both resets
 When both resets overlap, each acts as described above and the order in
 which they start or end is free. When the APB side leaves reset first, an
 APPLY written while the core is still in reset waits and is captured when the
-core leaves reset. When the core leaves reset first, there is no request to
-capture.
+core leaves reset. When the core leaves reset first, it captures no request.
+
+A request left over from power-up or from scan is never captured. The core
+takes no request while it sees ``presetn`` low, and after a scan shift none
+until it has seen ``presetn`` low. After scan this holds whatever the order
+and overlap of the two resets. At power-up both resets are asserted together,
+and they may be released in either order.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -662,17 +707,20 @@ down and APPLY_BUSY has fallen. This also makes CORE_RESET visible on
      - Time
    * - Pin low to acknowledge cleared, at most 5 ``clk`` cycles
      - 5.6 ns
-   * - Acknowledge cleared to low at the APB synchronizer's output, at most
-       3 ``pclk`` cycles
+   * - Acknowledge register to the APB synchronizer's first stage, at most one
+       ``clk`` period (the constraints' bound)
+     - 1.1 ns
+   * - First stage to low at the APB synchronizer's output, at most 3
+       ``pclk`` cycles
      - 30.0 ns
    * - Less pin high to the core's first running edge (release edge 4), at
        least 3 ``clk`` cycles
      - -3.3 ns
    * - Pin low time needed
-     - 32.3 ns
+     - 33.4 ns
 
-32.3 ns is 30 ``clk`` cycles. The minimum of 32 cycles leaves two cycles for
-clock skew and synchronizer settling.
+33.4 ns is 31 ``clk`` cycles, rounded up. The minimum of 32 cycles (35.6 ns)
+then leaves 2.2 ns for clock skew and synchronizer settling.
 
 
 Requests that meet
@@ -702,7 +750,7 @@ Requests that meet
        takes it.
    * - Second APPLY while a staged set is pending
      - Waits with APPLY_BUSY high and is captured once the first set's TUSER
-       pixel has reached the output register.
+       pixel has left the compositor for the output port.
    * - Register write and capture
      - Cannot meet, because writes are refused while APPLY_BUSY is high.
    * - APPLY while the core is in reset
@@ -712,8 +760,9 @@ Requests that meet
        reset is captured then. Otherwise the APPLY is lost and CORE_RESET
        shows it.
    * - APB reset during an APPLY
-     - The core either completed the capture, and the staged set is the whole
-       set from before the reset, or it makes none.
+     - A capture made by ``clk`` edge 2 of the reset takes the whole set from
+       before the reset. Otherwise the request is dropped and the core makes
+       no capture.
    * - Delay memory write and read
      - The single port writes on even cycles and reads on odd ones, counted
        from the core reset. A read and a write never meet, and the effect is
@@ -732,7 +781,12 @@ Scan
 ``scan_en`` must be 0 in functional operation. When it is 1, every clock gate
 passes the clock, the SRAMs are disabled so that shifting never reads or
 writes them, and the flip-flops form 16 chains from ``scan_in`` to
-``scan_out``, each on one of the two clocks. The chains are stitched during
-layout, and the integration notes (section *Scan*) give their clocks. In the
-RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. After scan the state
-is arbitrary, so both resets must be applied before functional operation.
+``scan_out``, each on one of the two clocks. Three flops on ``clk`` stay
+outside the chains, so that they follow ``presetn`` and ``scan_en`` through a
+shift. They are the core's synchronizer on ``presetn`` and a flag that
+``scan_en`` sets. The chains are stitched during layout, and the integration
+notes (section *Scan*) give their clocks. In the RTL ``scan_in`` is unused
+and ``scan_out`` is tied to 0. After scan the state is arbitrary, the bank
+contents included, so both resets must be applied and the window filled again
+before functional operation. After a scan shift the core takes no APPLY
+request until the APB reset has been applied.
