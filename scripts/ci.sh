@@ -27,9 +27,10 @@ step() {
 # function: lock, design, bench, coverage and mutants on the RTL
 step function signoff run "$config" --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
 
-# power-up from random register state, then the same test on the RTL from before its fix
+# power-up and after scan from random register state, then the RTL from before each fix
 step power-up make test-power-up THREADS="$threads"
 step power-up-fail make test-power-up-failures THREADS="$threads"
+step power-up-scan-fail make test-power-up-scan-failures THREADS="$threads"
 
 # flow through placement, with its own checks
 step flow make place THREADS="$threads"

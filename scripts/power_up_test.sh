@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
 # The bench's power_up run from many random start states, at GATHER_DEPTH 5 and 2
-# usage: scripts/power_up_test.sh [--rtl DIR] [--jobs N] [--seeds N] [--cases "A B"] OUT_DIR
+# usage: scripts/power_up_test.sh [--rtl DIR] [--jobs N] [--seeds N] [--cases "A B C D E F"] OUT_DIR
 set -uo pipefail
 
 rtl_dir=""
 jobs=3
 seeds=1000
-cases="A B"
+cases="A B C D E F"
 while [ $# -gt 1 ]; do
   case "$1" in
     --rtl) rtl_dir=$(cd "$2" && pwd) || exit 2; shift 2 ;;
@@ -17,7 +17,7 @@ while [ $# -gt 1 ]; do
   esac
 done
 if [ $# -ne 1 ]; then
-  echo "usage: $0 [--rtl DIR] [--jobs N] [--seeds N] [--cases \"A B\"] OUT_DIR"
+  echo "usage: $0 [--rtl DIR] [--jobs N] [--seeds N] [--cases \"A B C D E F\"] OUT_DIR"
   exit 2
 fi
 out=$(mkdir -p "$1" && cd "$1" && pwd) || exit 2
@@ -104,7 +104,7 @@ run_one() {
   if [ "$reason" != pass ]; then
     reason="$reason; $(grep -m 1 "^power-up case" "$log" | cut -d: -f2-)"
   fi
-  echo "$depth $case $seed ${reason:0:400}" >> "$OUT/verdicts.txt"
+  echo "$depth $case $seed ${reason:0:600}" >> "$OUT/verdicts.txt"
 }
 export -f run_one
 export OUT="$out" ROOT="$root"

@@ -240,12 +240,22 @@ module sr_tb;
   longint apb_start_edge = 0;
   longint apb_done_edge = 0;
 
-  // power-up run: reset order (A to E) and its pin times
+  // power-up run: reset order (A to F) and its pin times. A pin that starts low and is released
+  // before its pulse has an early rise time, and one held low into its pulse has fall time 0.
   string power_up_case = "A";
+  string reset_order = "";
+  realtime apb_early_rise_time = 0.0;
   realtime apb_fall_time = 0.0;
   realtime apb_rise_time = 0.0;
+  realtime core_early_rise_time = 0.0;
+  realtime core_fall_time = 0.0;
   realtime core_rise_time = 0.0;
+  realtime scan_rise_time = 0.0;
+  realtime scan_fall_time = 0.0;
   bit apb_low_at_start = 1'b0;
+  bit core_low_at_start = 1'b1;
+  bit apply_before_scan = 1'b0;
+  bit apb_unchecked = 1'b0;
 
   // Bench procedures are class methods, which Verilator keeps out of line, so the bench
   // compiles in a fraction of the time that inlined module tasks need.
@@ -1550,8 +1560,90 @@ module sr_tb;
       return random_between(0, 3) == 0 ? APB_RESET_CYCLES * PCLK_PERIOD : pick_ns(40000, 70000);
     endfunction
 
-    // rst_n is low before either clock starts, and the clocks start within 200 ps of each other.
-    // Each case places the presetn pulse and the rst_n release against that start.
+    function automatic realtime core_reset_length();
+      return random_between(0, 3) == 0 ? CORE_RESET_CYCLES * clk_period : pick_ns(36000, 70000);
+    endfunction
+
+    // After scan: the pins sit at drawn levels while scan_en is high for 20 to 200 clk cycles,
+    // and then each reset is applied once, the core's wholly first, the APB's wholly first, or
+    // overlapping. A pin that is low during scan is either held low into its pulse, which then
+    // counts from the scan_en fall, or released at least 5 ns before scan_en falls. A presetn
+    // release closer to the fall reaches the core's synchronizer after scan_en has fallen and
+    // clears the scan flag with no full APB reset behind it, which the after-scan rule of the
+    // interface does not describe.
+    //
+    // A random start state leaves the APPLY request up in only a few runs in a hundred, so in
+    // one run in two the bench makes that state: both resets at power-up, then an APPLY written
+    // while rst_n stays low, so that the request waits for the core when scan_en rises. presetn
+    // stays high through scan in those runs, since any low that pclk samples clears the request.
+    function automatic void plan_after_scan(realtime start);
+      int order;
+      bit core_held;
+      bit apb_held;
+      realtime core_length;
+      realtime apb_length;
+      realtime latest_release;
+      order = random_between(0, 2);
+      case (order)
+        0: reset_order = "core first";
+        1: reset_order = "APB first";
+        default: reset_order = "overlapping";
+      endcase
+      apply_before_scan = 1'(random_between(0, 1));
+      if (apply_before_scan) begin
+        reset_order = {reset_order, ", APPLY before scan"};
+      end
+      core_early_rise_time = 0.0;
+      apb_early_rise_time = 0.0;
+      if (apply_before_scan) begin
+        core_low_at_start = 1'b1;
+        apb_low_at_start = 1'b1;
+        apb_early_rise_time = start + apb_reset_length();
+        scan_rise_time = apb_early_rise_time + 150.0 + pick_ns(0, 20000);
+      end else begin
+        core_low_at_start = 1'(random_between(0, 1));
+        apb_low_at_start = 1'(random_between(0, 1));
+        scan_rise_time = start + pick_ns(0, 20000);
+      end
+      scan_fall_time = scan_rise_time + pick_ns(int'(20.0 * clk_period * 1000.0), int'(200.0 * clk_period * 1000.0));
+      latest_release = scan_fall_time - 5.0;
+      core_held = core_low_at_start && order != 1 && random_between(0, 1) == 1;
+      apb_held = apb_low_at_start && !apply_before_scan && order != 0 && random_between(0, 1) == 1;
+      if (core_low_at_start && !core_held) begin
+        core_early_rise_time = pick_ns(int'(scan_rise_time * 1000.0), int'(latest_release * 1000.0));
+      end
+      if (apb_low_at_start && !apb_held && !apply_before_scan) begin
+        apb_early_rise_time = pick_ns(int'(scan_rise_time * 1000.0), int'(latest_release * 1000.0));
+      end
+      core_length = core_reset_length();
+      apb_length = apb_reset_length();
+
+      // a held pin's pulse starts at the scan_en fall
+      core_fall_time = core_held ? scan_fall_time : scan_fall_time + pick_ns(0, 50000);
+      apb_fall_time = apb_held ? scan_fall_time : scan_fall_time + pick_ns(0, 50000);
+      case (order)
+        0: apb_fall_time = core_fall_time + core_length + pick_ns(0, 500000);
+        1: core_fall_time = apb_fall_time + apb_length + pick_ns(0, 500000);
+        default: begin
+          if (!core_held && (apb_held || random_between(0, 1) == 1)) begin
+            core_fall_time = apb_fall_time + pick_ns(0, int'((apb_length - 0.2) * 1000.0));
+          end else if (!apb_held) begin
+            apb_fall_time = core_fall_time + pick_ns(0, int'((core_length - 0.2) * 1000.0));
+          end
+        end
+      endcase
+      core_rise_time = core_fall_time + core_length;
+      apb_rise_time = apb_fall_time + apb_length;
+      if (core_held) begin
+        core_fall_time = 0.0;
+      end
+      if (apb_held) begin
+        apb_fall_time = 0.0;
+      end
+    endfunction
+
+    // rst_n is low before either clock starts in cases A to E, and the clocks start within 200 ps
+    // of each other. Each case places the presetn pulse and the rst_n release against that start.
     function automatic void plan_power_up();
       realtime start;
       start = 0.0;
@@ -1559,6 +1651,8 @@ module sr_tb;
       clk_start = pclk_start + pick_ns(-200, 200);
       start = clk_start < pclk_start ? clk_start : pclk_start;
       apb_low_at_start = 1'b0;
+      core_low_at_start = 1'b1;
+      core_fall_time = 0.0;
       case (power_up_case)
         // presetn falls 150 ps after one of the first pclk edges, and the core leaves reset
         // before the APB side has cleared the request
@@ -1599,9 +1693,38 @@ module sr_tb;
           apb_fall_time = core_rise_time + pick_ns(0, int'(clk_period * 1000.0));
           apb_rise_time = apb_fall_time + apb_reset_length();
         end
+        "F": plan_after_scan(start);
         default: fatal($sformatf("unknown power-up case %s", power_up_case));
       endcase
     endfunction
+
+    function automatic string low_text(bit low_at_start, realtime early_rise, realtime fall, realtime rise);
+      string text;
+      text = "";
+      if (low_at_start && early_rise > 0.0) begin
+        text = $sformatf("from 0 to %0.3f and ", early_rise);
+      end
+      if (low_at_start && fall == 0.0) begin
+        return {text, $sformatf("from 0 to %0.3f ns", rise)};
+      end
+      return {text, $sformatf("%0.3f to %0.3f ns", fall, rise)};
+    endfunction
+
+    // An APPLY that waits for the core when scan_en rises, in place of a request that a shift
+    // leaves up. The model is not told of it, and STATUS must read it busy before scan starts.
+    task automatic apply_waiting();
+      bit [31:0] status;
+      status = '0;
+      #(apb_early_rise_time - $realtime);
+      apb_unchecked = 1'b1;
+      apb_write(ADDR_CTRL, 32'h1, -1);
+      apb_read(ADDR_STATUS, status);
+      apb_unchecked = 1'b0;
+      if (status[0] !== 1'b1 || $realtime >= scan_rise_time) begin
+        fatal($sformatf("bench: STATUS %h at %0.3f ns after the APPLY before scan, expected APPLY_BUSY before %0.3f ns",
+                        status, $realtime, scan_rise_time));
+      end
+    endtask
 
     task automatic run_power_up();
       bit [31:0] status;
@@ -1616,22 +1739,52 @@ module sr_tb;
       set_id = 0;
       frame = 0;
       from_text = apb_low_at_start ? "from " : "";
-      $display("power-up case %s: clk starts at %0.3f ns, pclk at %0.3f ns, presetn low %s%0.3f to %0.3f ns, rst_n rises at %0.3f ns",
-               power_up_case, clk_start, pclk_start, from_text, apb_fall_time, apb_rise_time, core_rise_time);
+      if (power_up_case == "F") begin
+        $display("power-up case F: %s, clk starts at %0.3f ns, pclk at %0.3f ns, scan_en high %0.3f to %0.3f ns, rst_n low %s, presetn low %s",
+                 reset_order, clk_start, pclk_start, scan_rise_time, scan_fall_time,
+                 low_text(core_low_at_start, core_early_rise_time, core_fall_time, core_rise_time),
+                 low_text(apb_low_at_start, apb_early_rise_time, apb_fall_time, apb_rise_time));
+      end else begin
+        $display("power-up case %s: clk starts at %0.3f ns, pclk at %0.3f ns, presetn low %s%0.3f to %0.3f ns, rst_n rises at %0.3f ns",
+                 power_up_case, clk_start, pclk_start, from_text, apb_fall_time, apb_rise_time, core_rise_time);
+      end
 
-      // reset pins
-      rst_n = 1'b0;
+      // reset pins and scan_en
+      rst_n = !core_low_at_start;
       presetn = !apb_low_at_start;
       fork
         begin
+          if (apb_early_rise_time > 0.0) begin
+            #(apb_early_rise_time - $realtime);
+            presetn = 1'b1;
+          end
           #(apb_fall_time - $realtime);
           presetn = 1'b0;
           #(apb_rise_time - $realtime);
           presetn = 1'b1;
         end
         begin
+          if (core_early_rise_time > 0.0) begin
+            #(core_early_rise_time - $realtime);
+            rst_n = 1'b1;
+          end
+          #(core_fall_time - $realtime);
+          rst_n = 1'b0;
           #(core_rise_time - $realtime);
           rst_n = 1'b1;
+        end
+        begin
+          if (scan_fall_time > 0.0) begin
+            #(scan_rise_time - $realtime);
+            scan_en = 1'b1;
+            #(scan_fall_time - $realtime);
+            scan_en = 1'b0;
+          end
+        end
+        begin
+          if (apply_before_scan) begin
+            apply_waiting();
+          end
         end
       join
       checks_on = 1'b1;
@@ -1878,7 +2031,9 @@ module sr_tb;
       if (!rst_n) begin
         apb_done_in_core_reset++;
       end
-      env.apb_check(apb_current, apb_prdata, apb_pslverr);
+      if (!apb_unchecked) begin
+        env.apb_check(apb_current, apb_prdata, apb_pslverr);
+      end
       apb_done_edge = pclk_edges;
       if (apb_current.tag >= 0) begin
         apb_result_data[apb_current.tag] = apb_prdata;
