@@ -156,6 +156,28 @@ The table gives the covering test or run of each row, not its result.
        recomputed from them.
      - the die-area goal of the sign-off limits, and the placed-design check in CI (pin sides,
        widened die)
+   * - T2
+     - Power-up with every register in a random state, ``rst_n`` released while ``presetn`` is
+       low but before the APB side's reset has cleared the request (its edge 4). The request
+       and its synchronizer came up at 1 in about one start state in 30, the core captured
+       it as soon as it ran, and STATUS read STAGED with no APPLY written. The real APPLY then
+       waited behind the stray set. After scan the same followed from a core reset that ended
+       before ``presetn`` fell.
+     - high
+     - ``presetn`` also passes a synchronizer on ``clk``. The core takes no request while it
+       shows ``presetn`` low, for four ``clk`` edges after, and from a scan shift until it
+       next shows ``presetn`` low. The synchronizer and the scan flag stay out of the chains.
+     - ``make test-power-up`` (bench run ``power_up``, random start states, power-up and
+       after-scan orders of the resets), failing on the RTL before the fix
+       (``make test-power-up-failures``)
+   * - T3
+     - An acknowledge path into the APB status synchronizer of 10 ns, which the constraints
+       allowed, needs a core reset of 42.3 ns against the 35.6 ns minimum of *Minimum
+       lengths* in the interface document.
+     - medium
+     - Both directions of the clock crossing are bounded to one ``clk`` period, and the
+       minimum's derivation counts that delay.
+     - sign-off's slack check in both modes at every corner
 
 The first review also recomputed the outline from the area estimate, the pin
 counts per edge against the layer pitches, the ISP corridor's tracks and its
@@ -175,6 +197,13 @@ without a failing case. Mutants that change which copy a texel reads cannot be
 told apart by any test, since the copies are equal. The fill beat register's
 gated group now follows its pins over 118 um, so its clock slew and skew are
 read in the clock-tree reports.
+
+Two faults found after release 1.0.1 gave rows T2 and T3. The fix of T2 was
+worked through both power-up orders, an APB reset alone, a core reset alone
+with a request waiting, and scan followed by the resets in either order. It
+leaves three flops outside the scan chains, and the flag that scan sets holds
+the capture enable constant in capture cycles, so faults on that enable may not
+be detectable by scan patterns.
 
 
 Limits
