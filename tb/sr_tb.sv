@@ -1568,9 +1568,9 @@ module sr_tb;
     // and then each reset is applied once, the core's wholly first, the APB's wholly first, or
     // overlapping. A pin that is low during scan is either held low into its pulse, which then
     // counts from the scan_en fall, or released at least 5 ns before scan_en falls. A presetn
-    // release closer to the fall reaches the core's synchronizer after scan_en has fallen and
-    // clears the scan flag with no full APB reset behind it, which the after-scan rule of the
-    // interface does not describe.
+    // release closer to the fall clears the scan flag without resetting the APB side, and with the
+    // core reset first the core then captures a request left up. That hole is known and is kept
+    // out of this case, which tests the orders of the two resets.
     //
     // A random start state leaves the APPLY request up in only a few runs in a hundred, so in
     // one run in two the bench makes that state: both resets at power-up, then an APPLY written

@@ -132,6 +132,15 @@ been routed with them yet, so none of the figures above is theirs, and the relea
   (integration notes, *Standalone SDC*).
 - The bump pitch that the block needs: IR-only runs of R8's layout with the bump array coarsened
   (integration notes, *Power*). Each rail needs 16 um pads on a pitch of at most 43.2 um.
+- APPLY captures after power-up and scan: the core takes no request while it sees the APB reset and,
+  after a scan shift, until it has seen `presetn` low (interface, *Both resets*). The bench run
+  `power_up` tests this from random start states in six cases of reset timing, F after scan (`make
+  test-power-up`, in CI). The RTL from before each fix fails it (`make test-power-up-failures`,
+  `make test-power-up-scan-failures`). Run record 13 has the figures (bench of commit 5432450, RTL
+  of bc5fe61). Open: `presetn` held low through a shift and released less than one `pclk` period
+  after `scan_en` falls clears the scan flag without resetting the APB side, and a core reset that
+  ends before the APB reset then lets the core capture a request left from the shift (run record 13,
+  PU14). Only the RTL was simulated.
 - Not started on main: an ECO route that reroutes only the nets it changed, a metal-only ECO
   stage with a base-layer compare, and the `iterm_pin` duplicate.
 
