@@ -62,14 +62,22 @@ module sr_tb;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
 
+  // The first rising edges. The power-up run picks its own before the clocks start.
+  realtime clk_start = 0.2;
+  realtime pclk_start = 3.7;
+  bit clocks_planned = 1'b0;
+
   initial begin
     real high_time;
     string period_text;
+    high_time = 0.0;
+    period_text = "";
     if ($value$plusargs("period_ns=%s", period_text)) begin
       clk_period = period_text.atoreal();
     end
     high_time = real'($rtoi(clk_period * 500.0 + 0.5)) / 1000.0;
-    #0.2;
+    wait (clocks_planned);
+    #(clk_start);
     forever begin
       clk = 1'b1;
       #(high_time);
@@ -79,7 +87,8 @@ module sr_tb;
   end
 
   initial begin
-    #3.7;
+    wait (clocks_planned);
+    #(pclk_start);
     forever begin
       pclk = 1'b1;
       #(PCLK_PERIOD / 2.0);
@@ -176,7 +185,7 @@ module sr_tb;
   bit depth_cluster = 1'b0;
   bit cluster_used = 1'b0;
   int cluster_centre = 30000;
-  int cluster_bins [CLUSTER_BINS];
+  int cluster_bins [CLUSTER_BINS] = '{default: 0};
   longint cluster_pixels = 0;
 
   // output sink
@@ -203,12 +212,12 @@ module sr_tb;
   int pixels_in_apb_reset = 0;
 
   // ISP pipe history
-  bit [271:0] isp_history [4];
+  bit [271:0] isp_history [4] = '{default: '0};
   int isp_edges = 0;
 
   // APB side
   apb_request_t apb_queue [$];
-  apb_request_t apb_current;
+  apb_request_t apb_current = '{write: 1'b0, address: 8'h0, data: 32'h0, tag: 0};
   int apb_state = 0;
   int apb_wait = 0;
   longint apb_next_tag = 0;
@@ -216,7 +225,7 @@ module sr_tb;
   bit apb_result_error [longint];
   bit apb_background = 1'b0;
   bit apb_background_writes = 1'b0;
-  bit [31:0] held [HELD_REGISTERS];
+  bit [31:0] held [HELD_REGISTERS] = '{default: '0};
   int busy_known = 0;
   int apb_assert_edge = 0;
   int apb_release_edge = 0;
@@ -225,6 +234,28 @@ module sr_tb;
   int apb_done_in_core_reset = 0;
   int core_reset_flag_seen = 0;
   longint apb_transfers = 0;
+
+  // pclk edges, and those at which the last transfer started and completed
+  longint pclk_edges = 0;
+  longint apb_start_edge = 0;
+  longint apb_done_edge = 0;
+
+  // power-up run: reset order (A to F) and its pin times. A pin that starts low and is released
+  // before its pulse has an early rise time, and one held low into its pulse has fall time 0.
+  string power_up_case = "A";
+  string reset_order = "";
+  realtime apb_early_rise_time = 0.0;
+  realtime apb_fall_time = 0.0;
+  realtime apb_rise_time = 0.0;
+  realtime core_early_rise_time = 0.0;
+  realtime core_fall_time = 0.0;
+  realtime core_rise_time = 0.0;
+  realtime scan_rise_time = 0.0;
+  realtime scan_fall_time = 0.0;
+  bit apb_low_at_start = 1'b0;
+  bit core_low_at_start = 1'b1;
+  bit apply_before_scan = 1'b0;
+  bit apb_unchecked = 1'b0;
 
   // Bench procedures are class methods, which Verilator keeps out of line, so the bench
   // compiles in a fraction of the time that inlined module tasks need.
@@ -737,8 +768,8 @@ module sr_tb;
       @(posedge pclk);
       #(0.3 * PCLK_PERIOD);
       forever begin
-        clk_phase = $realtime - 0.2 - clk_period * real'($rtoi(($realtime - 0.2) / clk_period));
-        pclk_phase = $realtime - 3.7 - PCLK_PERIOD * real'($rtoi(($realtime - 3.7) / PCLK_PERIOD));
+        clk_phase = $realtime - clk_start - clk_period * real'($rtoi(($realtime - clk_start) / clk_period));
+        pclk_phase = $realtime - pclk_start - PCLK_PERIOD * real'($rtoi(($realtime - pclk_start) / PCLK_PERIOD));
         if (clk_phase > 0.15 && clk_phase < clk_period - 0.15 && pclk_phase > 0.5 && pclk_phase < PCLK_PERIOD - 0.5) begin
           break;
         end
@@ -1517,6 +1548,296 @@ module sr_tb;
       end
       finish_run(1000);
     endtask
+
+    // Power-up from an unknown state
+
+    function automatic realtime pick_ns(int low_ps, int high_ps);
+      return real'(random_between(low_ps, high_ps)) / 1000.0;
+    endfunction
+
+    // One presetn pulse in four has exactly the minimum length.
+    function automatic realtime apb_reset_length();
+      return random_between(0, 3) == 0 ? APB_RESET_CYCLES * PCLK_PERIOD : pick_ns(40000, 70000);
+    endfunction
+
+    function automatic realtime core_reset_length();
+      return random_between(0, 3) == 0 ? CORE_RESET_CYCLES * clk_period : pick_ns(36000, 70000);
+    endfunction
+
+    // After scan: the pins sit at drawn levels while scan_en is high for 20 to 200 clk cycles,
+    // and then each reset is applied once, the core's wholly first, the APB's wholly first, or
+    // overlapping. A pin that is low during scan is either held low into its pulse, which then
+    // counts from the scan_en fall, or released at least 5 ns before scan_en falls. A presetn
+    // release closer to the fall clears the scan flag without resetting the APB side, and with the
+    // core reset first the core then captures a request left up. That hole is known and is kept
+    // out of this case, which tests the orders of the two resets.
+    //
+    // A random start state leaves the APPLY request up in only a few runs in a hundred, so in
+    // one run in two the bench makes that state: both resets at power-up, then an APPLY written
+    // while rst_n stays low, so that the request waits for the core when scan_en rises. presetn
+    // stays high through scan in those runs, since any low that pclk samples clears the request.
+    function automatic void plan_after_scan(realtime start);
+      int order;
+      bit core_held;
+      bit apb_held;
+      realtime core_length;
+      realtime apb_length;
+      realtime latest_release;
+      order = random_between(0, 2);
+      case (order)
+        0: reset_order = "core first";
+        1: reset_order = "APB first";
+        default: reset_order = "overlapping";
+      endcase
+      apply_before_scan = 1'(random_between(0, 1));
+      if (apply_before_scan) begin
+        reset_order = {reset_order, ", APPLY before scan"};
+      end
+      core_early_rise_time = 0.0;
+      apb_early_rise_time = 0.0;
+      if (apply_before_scan) begin
+        core_low_at_start = 1'b1;
+        apb_low_at_start = 1'b1;
+        apb_early_rise_time = start + apb_reset_length();
+        scan_rise_time = apb_early_rise_time + 150.0 + pick_ns(0, 20000);
+      end else begin
+        core_low_at_start = 1'(random_between(0, 1));
+        apb_low_at_start = 1'(random_between(0, 1));
+        scan_rise_time = start + pick_ns(0, 20000);
+      end
+      scan_fall_time = scan_rise_time + pick_ns(int'(20.0 * clk_period * 1000.0), int'(200.0 * clk_period * 1000.0));
+      latest_release = scan_fall_time - 5.0;
+      core_held = core_low_at_start && order != 1 && random_between(0, 1) == 1;
+      apb_held = apb_low_at_start && !apply_before_scan && order != 0 && random_between(0, 1) == 1;
+      if (core_low_at_start && !core_held) begin
+        core_early_rise_time = pick_ns(int'(scan_rise_time * 1000.0), int'(latest_release * 1000.0));
+      end
+      if (apb_low_at_start && !apb_held && !apply_before_scan) begin
+        apb_early_rise_time = pick_ns(int'(scan_rise_time * 1000.0), int'(latest_release * 1000.0));
+      end
+      core_length = core_reset_length();
+      apb_length = apb_reset_length();
+
+      // a held pin's pulse starts at the scan_en fall
+      core_fall_time = core_held ? scan_fall_time : scan_fall_time + pick_ns(0, 50000);
+      apb_fall_time = apb_held ? scan_fall_time : scan_fall_time + pick_ns(0, 50000);
+      case (order)
+        0: apb_fall_time = core_fall_time + core_length + pick_ns(0, 500000);
+        1: core_fall_time = apb_fall_time + apb_length + pick_ns(0, 500000);
+        default: begin
+          if (!core_held && (apb_held || random_between(0, 1) == 1)) begin
+            core_fall_time = apb_fall_time + pick_ns(0, int'((apb_length - 0.2) * 1000.0));
+          end else if (!apb_held) begin
+            apb_fall_time = core_fall_time + pick_ns(0, int'((core_length - 0.2) * 1000.0));
+          end
+        end
+      endcase
+      core_rise_time = core_fall_time + core_length;
+      apb_rise_time = apb_fall_time + apb_length;
+      if (core_held) begin
+        core_fall_time = 0.0;
+      end
+      if (apb_held) begin
+        apb_fall_time = 0.0;
+      end
+    endfunction
+
+    // rst_n is low before either clock starts in cases A to E, and the clocks start within 200 ps
+    // of each other. Each case places the presetn pulse and the rst_n release against that start.
+    function automatic void plan_power_up();
+      realtime start;
+      start = 0.0;
+      pclk_start = pick_ns(2000, 6000);
+      clk_start = pclk_start + pick_ns(-200, 200);
+      start = clk_start < pclk_start ? clk_start : pclk_start;
+      apb_low_at_start = 1'b0;
+      core_low_at_start = 1'b1;
+      core_fall_time = 0.0;
+      case (power_up_case)
+        // presetn falls 150 ps after one of the first pclk edges, and the core leaves reset
+        // before the APB side has cleared the request
+        "A": begin
+          apb_fall_time = pclk_start + PCLK_PERIOD * real'(random_between(1, 4)) + 0.15;
+          core_rise_time = apb_fall_time + pick_ns(36000, 36400);
+          apb_rise_time = apb_fall_time + 70.0;
+        end
+        // rst_n rises just after presetn falls
+        "B": begin
+          apb_fall_time = start + pick_ns(40000, 60000);
+          core_rise_time = apb_fall_time + pick_ns(200, 1000);
+          apb_rise_time = apb_fall_time + apb_reset_length();
+        end
+        // APB reset pulse inside the core reset
+        "C": begin
+          apb_fall_time = pick_ns(0, int'((start + 30.0) * 1000.0));
+          if (apb_fall_time < start) begin
+            apb_low_at_start = 1'b1;
+            apb_fall_time = 0.0;
+          end
+          apb_rise_time = (apb_low_at_start ? start : apb_fall_time) + apb_reset_length();
+          core_rise_time = apb_rise_time + pick_ns(200, 40000);
+        end
+        // both low before the clocks start, the core released first
+        "D": begin
+          apb_low_at_start = 1'b1;
+          apb_fall_time = 0.0;
+          core_rise_time = start + pick_ns(36000, 60000);
+          apb_rise_time = core_rise_time + pick_ns(200, 40000);
+          if (apb_rise_time < start + 40.0) begin
+            apb_rise_time = start + 40.0;
+          end
+        end
+        // presetn falls up to one clk period after rst_n rises
+        "E": begin
+          core_rise_time = start + pick_ns(36000, 60000);
+          apb_fall_time = core_rise_time + pick_ns(0, int'(clk_period * 1000.0));
+          apb_rise_time = apb_fall_time + apb_reset_length();
+        end
+        "F": plan_after_scan(start);
+        default: fatal($sformatf("unknown power-up case %s", power_up_case));
+      endcase
+    endfunction
+
+    function automatic string low_text(bit low_at_start, realtime early_rise, realtime fall, realtime rise);
+      string text;
+      text = "";
+      if (low_at_start && early_rise > 0.0) begin
+        text = $sformatf("from 0 to %0.3f and ", early_rise);
+      end
+      if (low_at_start && fall == 0.0) begin
+        return {text, $sformatf("from 0 to %0.3f ns", rise)};
+      end
+      return {text, $sformatf("%0.3f to %0.3f ns", fall, rise)};
+    endfunction
+
+    // An APPLY that waits for the core when scan_en rises, in place of a request that a shift
+    // leaves up. The model is not told of it, and STATUS must read it busy before scan starts.
+    task automatic apply_waiting();
+      bit [31:0] status;
+      status = '0;
+      #(apb_early_rise_time - $realtime);
+      apb_unchecked = 1'b1;
+      apb_write(ADDR_CTRL, 32'h1, -1);
+      apb_read(ADDR_STATUS, status);
+      apb_unchecked = 1'b0;
+      if (status[0] !== 1'b1 || $realtime >= scan_rise_time) begin
+        fatal($sformatf("bench: STATUS %h at %0.3f ns after the APPLY before scan, expected APPLY_BUSY before %0.3f ns",
+                        status, $realtime, scan_rise_time));
+      end
+    endtask
+
+    task automatic run_power_up();
+      bit [31:0] status;
+      longint write_edge;
+      model_cfg_t cfg;
+      int set_id;
+      longint frame;
+      string from_text;
+      status = '0;
+      write_edge = 0;
+      cfg = zero_cfg();
+      set_id = 0;
+      frame = 0;
+      from_text = apb_low_at_start ? "from " : "";
+      if (power_up_case == "F") begin
+        $display("power-up case F: %s, clk starts at %0.3f ns, pclk at %0.3f ns, scan_en high %0.3f to %0.3f ns, rst_n low %s, presetn low %s",
+                 reset_order, clk_start, pclk_start, scan_rise_time, scan_fall_time,
+                 low_text(core_low_at_start, core_early_rise_time, core_fall_time, core_rise_time),
+                 low_text(apb_low_at_start, apb_early_rise_time, apb_fall_time, apb_rise_time));
+      end else begin
+        $display("power-up case %s: clk starts at %0.3f ns, pclk at %0.3f ns, presetn low %s%0.3f to %0.3f ns, rst_n rises at %0.3f ns",
+                 power_up_case, clk_start, pclk_start, from_text, apb_fall_time, apb_rise_time, core_rise_time);
+      end
+
+      // reset pins and scan_en
+      rst_n = !core_low_at_start;
+      presetn = !apb_low_at_start;
+      fork
+        begin
+          if (apb_early_rise_time > 0.0) begin
+            #(apb_early_rise_time - $realtime);
+            presetn = 1'b1;
+          end
+          #(apb_fall_time - $realtime);
+          presetn = 1'b0;
+          #(apb_rise_time - $realtime);
+          presetn = 1'b1;
+        end
+        begin
+          if (core_early_rise_time > 0.0) begin
+            #(core_early_rise_time - $realtime);
+            rst_n = 1'b1;
+          end
+          #(core_fall_time - $realtime);
+          rst_n = 1'b0;
+          #(core_rise_time - $realtime);
+          rst_n = 1'b1;
+        end
+        begin
+          if (scan_fall_time > 0.0) begin
+            #(scan_rise_time - $realtime);
+            scan_en = 1'b1;
+            #(scan_fall_time - $realtime);
+            scan_en = 1'b0;
+          end
+        end
+        begin
+          if (apply_before_scan) begin
+            apply_waiting();
+          end
+        end
+      join
+      checks_on = 1'b1;
+
+      // The first access waits for apb_pready. CORE_RESET may still be set if rst_n rose last.
+      apb_read(ADDR_STATUS, status);
+      if (status[1:0] != 2'b00) begin
+        fail($sformatf("STATUS %h at the first access after power-up, expected APPLY_BUSY and STAGED 0", status));
+      end
+      repeat (8) @(posedge pclk);
+      apb_read(ADDR_STATUS, status);
+      if (status != 32'h0) begin
+        fail($sformatf("STATUS %h after power-up, expected 0", status));
+      end
+
+      // first APPLY: busy from the next transfer, done within eight pclk cycles
+      cfg = random_cfg();
+      write_config(cfg);
+      apb_write(ADDR_CTRL, 32'h1, 0);
+      write_edge = apb_done_edge;
+      set_id = tracker.sets.size() - 1;
+      apb_read(ADDR_STATUS, status);
+      if (!status[0]) begin
+        fail($sformatf("STATUS %h at the first read after the APPLY write, expected APPLY_BUSY 1", status));
+      end
+
+      // A read returns STATUS as it stands in its setup phase, so this one, set up eight pclk
+      // edges after the write completed, sees APPLY_BUSY after the longest handshake.
+      while (pclk_edges < write_edge + 7) begin
+        @(posedge pclk);
+        #1;
+      end
+      apb_read(ADDR_STATUS, status);
+      if (apb_start_edge != write_edge + 8) begin
+        fatal($sformatf("bench: STATUS read set up %0d pclk edges after the APPLY write, not 8",
+                        apb_start_edge - write_edge));
+      end
+      if (status[0]) begin
+        fatal($sformatf("STATUS %h 8 pclk cycles after the APPLY write: APPLY_BUSY still set", status));
+      end else if (status != 32'h2) begin
+        fail($sformatf("STATUS %h after the first APPLY was captured, expected 2", status));
+      end
+
+      // the next TUSER pixel takes the new set
+      fill_all();
+      short_frame_check();
+      frame = frame_count;
+      if (frame_alive[frame].size() != 1 || frame_alive[frame][0] != set_id) begin
+        fail($sformatf("frame %0d after the first APPLY: %0d sets still fit, expected only set %0d", frame,
+                       frame_alive[frame].size(), set_id));
+      end
+      finish_run(16);
+    endtask
   endclass
 
   bench_env env = new();
@@ -1673,6 +1994,7 @@ module sr_tb;
   end
 
   always @(posedge pclk) begin
+    pclk_edges++;
     if (!presetn) begin
       apb_assert_edge++;
       apb_release_edge = 0;
@@ -1709,7 +2031,10 @@ module sr_tb;
       if (!rst_n) begin
         apb_done_in_core_reset++;
       end
-      env.apb_check(apb_current, apb_prdata, apb_pslverr);
+      if (!apb_unchecked) begin
+        env.apb_check(apb_current, apb_prdata, apb_pslverr);
+      end
+      apb_done_edge = pclk_edges;
       if (apb_current.tag >= 0) begin
         apb_result_data[apb_current.tag] = apb_prdata;
         apb_result_error[apb_current.tag] = apb_pslverr;
@@ -1735,6 +2060,7 @@ module sr_tb;
         apb_paddr <= apb_current.address;
         apb_pwrite <= apb_current.write;
         apb_pwdata <= apb_current.data;
+        apb_start_edge = pclk_edges;
         apb_state = 1;
       end else begin
         apb_psel <= 1'b0;
@@ -1750,10 +2076,15 @@ module sr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case=%s", power_up_case));
     void'($urandom(seed));
     foreach (held[slot]) begin
       held[slot] = 32'h0;
     end
+    if (test_name == "power_up") begin
+      env.plan_power_up();
+    end
+    clocks_planned = 1'b1;
     $display("run %s seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
     case (test_name)
       "workload": begin
@@ -1803,6 +2134,10 @@ module sr_tb;
       "random": begin
         cycle_limit = 60000;
         env.run_random();
+      end
+      "power_up": begin
+        cycle_limit = 20000;
+        env.run_power_up();
       end
       default: env.fatal($sformatf("unknown run %s", test_name));
     endcase
