@@ -788,5 +788,8 @@ shift. They are the core's synchronizer on ``presetn`` and a flag that
 notes (section *Scan*) give their clocks. In the RTL ``scan_in`` is unused
 and ``scan_out`` is tied to 0. After scan the state is arbitrary, the bank
 contents included, so both resets must be applied and the window filled again
-before functional operation. After a scan shift the core takes no APPLY
-request until the APB reset has been applied.
+before functional operation. The synchronizers of both resets are in the
+chains and sample their pins only while ``scan_en`` is 0, so a reset pin that
+is low when ``scan_en`` falls must stay low for its minimum length after that.
+After a scan shift the core takes no APPLY request until the APB reset has been
+applied.

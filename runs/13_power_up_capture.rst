@@ -320,8 +320,10 @@ The flag clears at the first ``clk`` edge after the scan at which the core's syn
 shift. With ``presetn`` low through the shift and released less than one ``pclk`` period after
 ``scan_en`` falls, before a ``pclk`` edge, the request keeps its shifted value while the flag is
 cleared. A core reset that ends before the real APB reset then lets the core capture the request.
-The interface asks only that both resets be applied after scan, in any order, and says nothing of
-the pin levels when ``scan_en`` falls, so this sequence is inside the documented rules.
+The APB side's own reset does not act in this sequence either, so its registers also keep their
+shifted values. The interface (section *Scan*) therefore counts each reset's minimum length from
+``scan_en`` falling: a pin that is low then must stay low for its minimum length after it. The
+sequence is outside that rule, and it is listed as a weakness rather than tested.
 
 The RTL cannot shift, so a working copy of case F (PU14) stands a 2.2 ns ``presetn`` pulse around
 the ``scan_en`` fall, with no ``pclk`` edge inside it, for the end of that long low. The fall is
@@ -336,7 +338,9 @@ of 2,000 runs failed, all with STAGED at the first access::
       1001.624 ns
 
 The 12 that passed had ``presetn`` fall within 2 ns of ``rst_n`` rising. The same working copy
-without the short pulse passed all 2,000 runs. The hole stays open. Case F keeps every release at
+without the short pulse passed all 2,000 runs. A flag that clears only once the core has seen
+``presetn`` low for its minimum length would close this in the RTL, and it is not built. Case F
+keeps every release at
 least 5 ns before ``scan_en`` falls, so it does not test this. Releases later than one ``pclk``
 period after the fall were not probed, because the RTL's APB side follows ``presetn`` during scan
 and cannot stand in for them.
