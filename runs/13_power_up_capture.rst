@@ -340,8 +340,7 @@ of 2,000 runs failed, all with STAGED at the first access::
 The 12 that passed had ``presetn`` fall within 2 ns of ``rst_n`` rising. The same working copy
 without the short pulse passed all 2,000 runs. A flag that clears only once the core has seen
 ``presetn`` low for its minimum length would close this in the RTL, and it is not built. Case F
-keeps every release at
-least 5 ns before ``scan_en`` falls, so it does not test this. Releases later than one ``pclk``
+keeps every release at least 5 ns before ``scan_en`` falls, so it does not test this. Releases later than one ``pclk``
 period after the fall were not probed, because the RTL's APB side follows ``presetn`` during scan
 and cannot stand in for them.
 
