@@ -438,3 +438,123 @@ named.
      - not run
      - 
      - 12_sram_hold_margin.rst
+   * - PU1
+     - 08bc9b3
+     - RTL power-up test, cases A to E at GATHER_DEPTH 5 and 2, 1,000 random start states each, RTL of cc9b3cf: 10,000 runs, no failure
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13_power_up_capture.rst
+   * - PU2
+     - 08bc9b3
+     - the same on tests/cases/power_up (RTL before cc9b3cf): A 28/27, B 29/32, E 24/20 failures of 1,000 (depth 5/2), C and D none, every failure STAGED after power-up
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13_power_up_capture.rst
+   * - PU3, PU4
+     - 08bc9b3
+     - ``make test-power-up`` (A and B, 4,000 runs, pass, 81 s) and ``make test-power-up-failures`` (the RTL before cc9b3cf fails 28/25 and 29/21, pass, 87 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13_power_up_capture.rst
+   * - PU5
+     - before 08bc9b3
+     - working copy, ``presetn`` falling up to 4 ``clk`` periods after ``rst_n`` rises, RTL of cc9b3cf: 43 and 24 of 2,000 stage a set, all with ``presetn`` falling 1.17 periods or more after ``rst_n`` rises
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13_power_up_capture.rst
+   * - PU6
+     - 08bc9b3
+     - working copies, last STATUS read set up 4 and 5 ``pclk`` edges after APPLY: fails and passes all 400 runs, so APPLY_BUSY falls at edge 5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13_power_up_capture.rst
+   * - PU7
+     - 5432450 (RTL of 1d6834e, as bc5fe61)
+     - cases A to F at depths 5 and 2, 1,000 seeds each: 12,000 runs, no failure
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13_power_up_capture.rst
+   * - PU8
+     - 5432450 (RTL of cc9b3cf)
+     - the same: case F fails 93 and 82 of 1,000, all with the core reset first; A to E pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13_power_up_capture.rst
+   * - PU9
+     - 5432450 (RTL before cc9b3cf)
+     - the same: failures at depth 5/2 A 28/32, B 29/24, E 24/15, F 151/142; C and D pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13_power_up_capture.rst
+   * - PU10 to PU12
+     - 5432450
+     - ``make test-power-up`` (9,600 runs, pass, 180 s), ``make test-power-up-failures`` and ``make test-power-up-scan-failures`` (each fails on its bad case as it must)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13_power_up_capture.rst
+   * - PU13
+     - working copy
+     - E with ``presetn`` falling up to 4 ``clk`` periods after ``rst_n``: 39 and 20 of 2,000 fail on the RTL of bc5fe61, 43 and 24 on cc9b3cf (outside the power-up rule)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13_power_up_capture.rst
+   * - PU14
+     - working copy
+     - 2.2 ns ``presetn`` pulse around the ``scan_en`` fall: 1,988 of 2,000 fail on the RTL of bc5fe61, and without the pulse 2,000 pass (outside the scan rule, listed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13_power_up_capture.rst
+   * - PU15
+     - working copy
+     - case F from random starts only, on cc9b3cf: 12 of 10,000 fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13_power_up_capture.rst
