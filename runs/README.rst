@@ -558,3 +558,23 @@ named.
      - 
      - 
      - 13_power_up_capture.rst
+   * - R10
+     - bc5fe61
+     - release run 1.0.2: ``make signoff`` from a clean clone, empty build; routed clean in 1 h 44 min (12 threads, nine iterations); ECO round 1 moved one clock net's driver and started a whole-design route, stopped after two iterations (812 and 790 markers, M1 and M2 spacing); ``make signoff ... ECO_SKIP=1`` again in the same clone: final, views, sign-off, own checks
+     - +35.0 (flow, routed)
+     - 0
+     - +1.8 (flow, routed)
+     - 0
+     - 0 router
+     - 8,479
+     - 14_release_1_0_2.rst
+   * - S11
+     - bc5fe61
+     - whole sign-off run on R10 inside ``make signoff``, both modes, SS/TT/FF: SIGNOFF FAIL, 26 checks pass, ``clocks`` fails (84.7 ps clock-pin slew at TT at one register), lock not applicable, figures recorded
+     - +79.9
+     - 0
+     - +5.6
+     - 
+     - 0 (deck), 0 router
+     - 8,479
+     - 14_release_1_0_2.rst

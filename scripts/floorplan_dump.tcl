@@ -32,7 +32,9 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   if {[string match TAPCELL* [$master getName]]} continue
-  if {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
+  if {[string match spare_* $name]} {
+    set unit spare
+  } elseif {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
   } elseif {[string match *clk* [$master getName]] || [string match clkbuf* $name]} {
     set unit clock
   } else {

@@ -99,6 +99,10 @@ def main():
     for kind, box, unit in items:
         if kind == "cell":
             fill(box, UNIT_COLOURS.get(unit, OTHER))
+    # spare cells in black, one pixel larger so that the clusters show
+    for kind, box, unit in items:
+        if kind == "cell" and unit == "spare":
+            fill(box, (0x10, 0x10, 0x10), grow=1)
     for kind, box, _ in items:
         if kind == "macro":
             fill(box, (0x50, 0x50, 0x50))
