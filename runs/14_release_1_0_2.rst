@@ -57,8 +57,10 @@ The move was also the wrong repair. The net is not a leaf: its driver feeds seve
 and a dummy load as well as the one register, which the tree builder hung on it 45 um west and
 15 um north of the driver. The tree stage's leaf move takes only nets whose loads are registers
 and dummies, so it left this net alone, and its estimate read 56.0 ps at SS there against 91.3 ps
-on the routed wires. At TT, with R10's extracted parasitics, the pin reads 80.6 ps against the
-kit's 60 ps.
+on the routed wires. A probe session at TT with the flow's parasitics of ``5_route.odb`` read
+80.6 ps at the pin, and S11, with its own extraction, reads 84.7 ps against the kit's 60 ps. The
+mean register insertion delay at SS of the views' clock report (362.2 ps) and S11's clock latency
+(403.9 ps) differ by 42 ps, against 9 ps in R9, which was not traced.
 
 Sign-off
 --------
