@@ -114,6 +114,11 @@ SS in func), SLVT share (12.4%) and outline pass; the clock-slew script reads th
 pin at 91.3 ps at SS and 82.7 ps at FF, with no limit of its own set in the SDC. The SRAM input pin check passes in both modes at FF, the worst pin
 ``u_delay.u_delay_ram.u_ram/addr_in[0]`` at +16.0 ps (R9: +8.8 ps).
 
+S12 is ``signoff run`` on R10's build from a clean clone of ``d9a672e``, with the lock folder
+beside it, the pending row for the slew and the power-up test's bench changes. It ended
+``SIGNOFF OPEN spicebush_src (not signed off): 28 passed; open: clocks``, with ``lock`` (2 of 2)
+and ``record`` (17 of 17 against S11's runs/signoff.csv) passing.
+
 An early ``signoff run --only slack,clocks`` on the final database, on three other cores while
 the views were written, gave the same two slew items and the same slacks.
 

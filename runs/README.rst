@@ -578,3 +578,13 @@ named.
      - 0 (deck), 0 router
      - 8,479
      - 14_release_1_0_2.rst
+   * - S12
+     - d9a672e
+     - whole sign-off run on R10's build from a clean clone with the lock folder beside it: SIGNOFF OPEN, 28 checks pass (lock and record compared), ``clocks`` open on the pending row
+     - +79.9
+     - 0
+     - +5.6
+     - 
+     - 0 (deck), 0 router
+     - 8,479
+     - 14_release_1_0_2.rst

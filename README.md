@@ -27,7 +27,11 @@ clean clone of main at that commit with an empty build folder, run again in the 
 frozen, antenna, rebuilt, levels, faults, record`. The one miss is the slew at one register clock
 pin, 84.7 ps at TT against the kit's 60 ps, and it stands in signoff/pending. The lock check
 was not applicable because the clone had no lock folder beside it. runs/signoff.csv holds S11's
-figures.
+figures. `signoff run signoff/spicebush_src.toml -D build=... -j 8` on R10's build from a clean
+clone of commit d9a672e (which adds to bc5fe61 the documents, the power-up test, the pending row,
+the records and runs/signoff.csv) gave `SIGNOFF OPEN spicebush_src (not signed off): 28 passed;
+open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults`, with the lock and the
+record (17 of 17 items against S11's figures) compared (run S12).
 
 Release 1.0.2 differs from release 1.0.1 (commit 22ef165, runs R9 and S9, figures in the last
 column) as follows.
@@ -123,7 +127,7 @@ Open, and weaknesses found (none is a miss of the sign-off command):
   was not traced.
 - Release 1.0.2 has been built once. A second clean-checkout run of bc5fe61 has not been made.
 - S11's lock check was not applicable, because the clone it ran in had no lock folder beside it.
-  `signoff lock` in the working tree passes.
+  S12 on the same build compared the lock and passed it.
 - After scan, a `presetn` held low through the shift and released less than one `pclk` period
   after `scan_en` falls clears the core's scan flag without resetting the APB side. The interface
   (section *Scan*) counts each reset's minimum length from `scan_en` falling, so this is outside
