@@ -113,10 +113,10 @@ keeps the routed wires, port skew by taking one gather quad's clock gate off a t
 10 (the mirroring step that made two clean runs of one commit part) and 14 (this release's
 layout).
 
-Open, and weaknesses found (none is a miss of the sign-off command):
+Open, and weaknesses found (none is a fault of the sign-off command):
 
-- Release 1.0.2 is not signed off. One register clock pin, `u_gather.gen_reference[7].reference_copy[16]`,
-  reads 84.7 ps of slew at TT against 60 ps (S11, signoff/pending). The tree builder hung that
+- Release 1.0.2 is not signed off. One register clock pin,
+  `u_gather.gen_reference[7].reference_copy[16]`, reads 84.7 ps of slew at TT against 60 ps (S11, signoff/pending). The tree builder hung that
   register on a tree net that also feeds seven buffers, 45 um from their common driver. The tree
   stage's leaf move takes only nets whose loads are all registers, and its estimate read 56.0 ps
   at SS there, against 91.3 ps on the routed wires. The ECO stage's own move of that driver would
@@ -154,14 +154,15 @@ Open, and weaknesses found (none is a miss of the sign-off command):
 ### Release 1.1, in development
 
 The spare cells, the SRAM input pin hold margin and the standalone SDCs of the next release are in
-release 1.0.2's layout. The SRAM input pins read +16.0 ps of hold at worst (`u_delay.u_delay_ram.u_ram/addr_in[0]`) at FF in both modes by `make check-sram-hold` on R10.
+release 1.0.2's layout. The SRAM input pins read +16.0 ps of hold at worst
+(`u_delay.u_delay_ram.u_ram/addr_in[0]`) at FF in both modes by `make check-sram-hold` on R10.
 Not started: an ECO route that reroutes only the nets it changed, a metal-only ECO stage with a
 base-layer compare, the `iterm_pin` duplicate, and a second clean run of one commit.
 
 ## RTL freeze
 
-The RTL of commit 9e45d3e was frozen with the outline. One change has been made since, for a
-reason from a report: R2's path report put the worst setup path (-19.9 ps at SS) on the depth
+The RTL of commit 9e45d3e was frozen with the outline. Two changes have been made since. The
+first came for a reason from a report: R2's path report put the worst setup path (-19.9 ps at SS) on the depth
 reference's fan-out from one register in `u_gather` to the 48 comparators in `u_filter`, through
 about ten buffers in series. Each gathered quad's comparators now have their own copy of the
 reference (commit 3542822, 216 kept flops). Placement then met setup at SS by +170 ps instead of
