@@ -161,6 +161,59 @@ foreach {driver sinks dummies} $leaves {
 }
 puts "cts: $split_nets leaf nets split with $split_buffers buffer copies, $moved leaf buffers moved to their sinks"
 
+# Registers on a net above the leaves
+# The tree builder can hang a register on a net that also drives buffers of
+# the next level. The leaf splits and moves above take only nets whose loads
+# are all registers and dummies, so such a register keeps its place on a
+# long net: in run R10 one gather flop sat 58 um from its BUFx12 driver,
+# whose other loads were seven leaf buffers and a dummy, and read 84.7 ps of
+# clock slew at TT in sign-off (this stage's estimate 56.0 ps at SS). A
+# register more than 20 um from the driver of such a net, farther than the
+# leaf splits above leave any leaf register from its buffer, gets a buffer
+# of its own beside it, driven from that net; this also gives it the buffer
+# level that the registers of the net's leaves have.
+set own_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set own_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isClocked] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+      lappend registers $iterm
+    } elseif {[$iterm isInputSignal] && [string match BUF* [$master getName]]
+              && ![string match clkload* [[$iterm getInst] getName]]} {
+      incr buffers
+    }
+  }
+  if {$driver eq "" || $buffers == 0 || [llength $registers] == 0
+      || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [sink_centre [list $driver]] driver_x driver_y
+  foreach iterm $registers {
+    lassign [sink_centre [list $iterm]] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $split_span} continue
+    set buffer [odb::dbInst_create $block $own_master clkbuf_own_$own_buffers]
+    set own_net [odb::dbNet_create $block clknet_own_$own_buffers]
+    $own_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $own_net
+    $iterm disconnect
+    $iterm connect $own_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: register %s on tree net %s, %.1f um from its driver %s, given buffer clkbuf_own_%d" \
+      [[$iterm getInst] getName] [$net getName] [expr {$distance / double([$block getDbUnitsPerMicron])}] \
+      [[$driver getInst] getName] $own_buffers]
+    incr own_buffers
+  }
+}
+puts "cts: $own_buffers registers on nets above the leaves given a buffer of their own"
+
 # Register leaves of a clock net, found through the tree's buffers and not
 # through clock gates, as {driver net} pairs
 proc register_leaves {root} {
@@ -271,15 +324,6 @@ estimate_parasitics -placement
 # moved across a clock gate. Repair and routing follow, as for every other
 # register.
 set port_late 65.0
-# The timer's pin for a database pin
-proc iterm_pin {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "no timer pin for $name"
-  }
-  return $pin
-}
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs] {
