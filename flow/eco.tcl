@@ -162,6 +162,7 @@ dict for {name entry} $clock_nets {
   set sum_x 0
   set sum_y 0
   set dummies {}
+  set others 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
@@ -173,10 +174,20 @@ dict for {name entry} $clock_nets {
       incr sinks
     } elseif {[string match clkload* [$inst getName]]} {
       lappend dummies $inst
+    } else {
+      incr others
     }
   }
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     puts [format "eco: clock net %s (%.1f ps at %s) has no buffer driving it, left" $name $slew $pin]
+    continue
+  }
+  # Only a leaf moves: the driver of a net that also clocks buffers of the
+  # next level sets the arrival of every leaf under it (in run R10 this move
+  # took such a driver, with seven leaf buffers on its net, to one register).
+  if {$others > 0} {
+    puts [format "eco: clock net %s (%.1f ps at %s) also drives %d tree cells, not a leaf, left" \
+      $name $slew $pin $others]
     continue
   }
   set x [expr {$sum_x / $sinks}]
@@ -226,15 +237,6 @@ if {$setup < 0} {
 # the margin or no swap helps. Launch registers and clock cells are not
 # swapped.
 set swap_setup_floor 10.0
-# The timer's pin for a database pin
-proc iterm_pin {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "no timer pin for $name"
-  }
-  return $pin
-}
 set vt_swapped {}
 proc rvt_twin {master_name} {
   if {![regexp {^((INV|BUF|HB)[^_]*_ASAP7_75t_)(L|SL)$} $master_name - stem]} {
