@@ -81,6 +81,16 @@ proc repair_hold {margin {sram_margin ""}} {
   set_dont_use $cells
 }
 
+# The timer's pin for a database pin
+proc iterm_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no timer pin for $name"
+  }
+  return $pin
+}
+
 # SRAM clock pins and input pins
 proc sram_pins {kind} {
   set macros [get_cells -hierarchical -filter "ref_name =~ fakeram_*"]
