@@ -226,7 +226,7 @@ write-views:
 	  for corner in $(VIEW_CORNERS); do \
 	    view=$(VIEWS_DIR)/spicebush_src_$${mode}_$$corner; \
 	    $(STAGE) $$view.lib $(LOG_DIR)/7_model_$${mode}_$$corner.log $(FLOW_DIR)/6_final.odb $(VIEW_SPEF) \
-	      $(VIEWS_DIR)/model/$$mode.sdc $(VIEWS_DIR)/model/common.sdc flow/timing_model.tcl -- \
+	      $(VIEWS_DIR)/model/$$mode.sdc $(VIEWS_DIR)/model/common.sdc flow/timing_model.tcl flow/corner_libs.tcl -- \
 	      env $(OR_ENV) MODEL_CORNER=$$corner MODEL_MODE=$$mode MODEL_SDC=$(VIEWS_DIR)/model/$$mode.sdc \
 	      MODEL_SPEF=$(VIEW_SPEF) MODEL_CLOCKS=$$view.clocks.rpt MODEL_FILE=$$view.lib \
 	      $(OPENROAD) -exit -no_init -threads $(THREADS) flow/timing_model.tcl || exit 1; \
@@ -238,12 +238,12 @@ write-views:
 	    view=$(VIEWS_DIR)/spicebush_src_$${mode}_$$corner.sdc; \
 	    figures=$(VIEW_SDC_CHECKS)/$${mode}_$$corner; \
 	    $(STAGE) $$view $(LOG_DIR)/7_sdc_$${mode}_$$corner.log $(FLOW_DIR)/6_final.odb $(VIEW_SPEF) \
-	      constraints/$$mode.sdc constraints/common.sdc scripts/standalone_sdc.tcl -- \
+	      constraints/$$mode.sdc constraints/common.sdc scripts/standalone_sdc.tcl flow/corner_libs.tcl -- \
 	      env $(OR_ENV) SDC_CORNER=$$corner SDC_FILE=constraints/$$mode.sdc SDC_SPEF=$(VIEW_SPEF) \
 	      SDC_STANDALONE=$$view SDC_FIGURES=$$figures.committed.txt \
 	      $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/standalone_sdc.tcl || exit 1; \
 	    $(STAGE) $$figures.standalone.txt $(LOG_DIR)/7_sdc_$${mode}_$${corner}_read.log $(FLOW_DIR)/6_final.odb \
-	      $(VIEW_SPEF) $$view scripts/standalone_sdc.tcl -- \
+	      $(VIEW_SPEF) $$view scripts/standalone_sdc.tcl flow/corner_libs.tcl -- \
 	      env $(OR_ENV) SDC_CORNER=$$corner SDC_FILE=$$view SDC_SPEF=$(VIEW_SPEF) SDC_FIGURES=$$figures.standalone.txt \
 	      $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/standalone_sdc.tcl || exit 1; \
 	    scripts/check_standalone_sdc.sh $$view $$figures.committed.txt $$figures.standalone.txt || exit 1; \

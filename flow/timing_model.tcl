@@ -6,19 +6,8 @@ set mode $::env(MODEL_MODE)
 set process [string toupper $corner]
 
 # Libraries of the one corner
-# With both corners loaded, the fast model got the slow clock-to-output.
-source $platform/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-# RVT buffers and inverters, which the ECO stage may swap in for hold
-read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${process}_nldm_220122.lib.gz
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram_32x46.lib
+source flow/corner_libs.tcl
+read_corner_libs $platform $process
 read_db $flow_dir/6_final.odb
 
 # Constraints and parasitics

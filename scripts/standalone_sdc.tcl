@@ -11,17 +11,8 @@ set sdc_file $::env(SDC_FILE)
 set spef $::env(SDC_SPEF)
 
 # Libraries of the one corner, as for the timing models
-source $platform/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${process}_nldm_220122.lib.gz
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram_32x46.lib
+source flow/corner_libs.tcl
+read_corner_libs $platform $process
 read_db $::env(FLOW_DIR)/6_final.odb
 
 # The committed SDC measures the clock tree when it is read, so the SPEF goes
