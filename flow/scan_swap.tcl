@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# Every flop must now be a scan flop.
+# Every flop but the three kept plain must now be a scan flop.
 # The spare flops are scan flops already and stay out of the chains.
 set plain {}
 set kept_plain 0
