@@ -12,7 +12,7 @@ test-power-up:
 test-power-up-failures:
 	@mkdir -p $(POWER_UP_DIR)
 	@$(call expect_failure,power_up,$(POWER_UP_DIR)/capture_before_reset.log,after power-up,\
-	  scripts/power_up_test.sh --jobs $(THREADS) --cases "A B" --rtl tests/cases/power_up $(POWER_UP_DIR)/capture_before_reset)
+	  scripts/power_up_test.sh --jobs $(THREADS) --cases "A B" --patch tests/cases/power_up/capture_before_reset.patch $(POWER_UP_DIR)/capture_before_reset)
 	@grep "^power_up case" $(POWER_UP_DIR)/capture_before_reset.log
 	@if grep -q "^power_up case .* 0 failures" $(POWER_UP_DIR)/capture_before_reset.log; then \
 	  echo "power_up: a case passed on the bad RTL"; exit 1; fi
@@ -24,7 +24,7 @@ test-power-up-failures:
 test-power-up-scan-failures:
 	@mkdir -p $(POWER_UP_DIR)
 	@$(call expect_failure,power_up,$(POWER_UP_DIR)/capture_after_scan.log,after power-up,\
-	  scripts/power_up_test.sh --jobs $(THREADS) --cases F --seeds 300 --rtl tests/cases/power_up_scan $(POWER_UP_DIR)/capture_after_scan)
+	  scripts/power_up_test.sh --jobs $(THREADS) --cases F --seeds 300 --patch tests/cases/power_up_scan/capture_after_scan.patch $(POWER_UP_DIR)/capture_after_scan)
 	@grep "^power_up case" $(POWER_UP_DIR)/capture_after_scan.log
 	@if grep -q "^power_up case .* 0 failures" $(POWER_UP_DIR)/capture_after_scan.log; then \
 	  echo "power_up: case F passed at a depth on the bad RTL"; exit 1; fi

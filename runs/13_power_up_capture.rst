@@ -18,13 +18,13 @@ record covers the test of that hold-off on the RTL of commit ``1d6834e``, which 
    :widths: 22 34 44
 
    * - RTL
-     - files
+     - source
      - the core holds off the capture
    * - before any fix
-     - ``tests/cases/power_up/``, ``spicebush_src.sv`` and ``sr_cfg_cdc.sv``
+     - ``tests/cases/power_up/capture_before_reset.patch`` on ``rtl/``
      - during its own reset only
    * - ``cc9b3cf``
-     - ``tests/cases/power_up_scan/spicebush_src.sv``
+     - ``tests/cases/power_up_scan/capture_after_scan.patch`` on ``rtl/``
      - also while it sees ``presetn`` low and four edges after
    * - ``1d6834e``
      - ``rtl/``
@@ -103,7 +103,8 @@ new set, and no other.
 their OR-on-write made a plain write and the clock gate cell as its Liberty function, as sign-off
 builds them) at GATHER_DEPTH 5 and 2. Each run starts from its own state
 (``+verilator+rand+reset+2 +verilator+seed+N`` with ``+seed=N``), and each case and depth takes
-seeds of its own. ``--rtl DIR`` puts the files of DIR in place of the design's.
+seeds of its own. ``--patch FILE`` applies a patch to a copy of the design's files first, and the
+script stops if it does not apply.
 
 Results
 -------

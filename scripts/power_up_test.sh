@@ -1,15 +1,15 @@
 #!/usr/bin/env bash
 # The bench's power_up run from many random start states, at GATHER_DEPTH 5 and 2
-# usage: scripts/power_up_test.sh [--rtl DIR] [--jobs N] [--seeds N] [--cases "A B C D E F"] OUT_DIR
+# usage: scripts/power_up_test.sh [--patch FILE] [--jobs N] [--seeds N] [--cases "A B C D E F"] OUT_DIR
 set -uo pipefail
 
-rtl_dir=""
+patch_file=""
 jobs=3
 seeds=1000
 cases="A B C D E F"
 while [ $# -gt 1 ]; do
   case "$1" in
-    --rtl) rtl_dir=$(cd "$2" && pwd) || exit 2; shift 2 ;;
+    --patch) patch_file=$(cd "$(dirname "$2")" && pwd)/$(basename "$2") || exit 2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
     --seeds) seeds=$2; shift 2 ;;
     --cases) cases=$2; shift 2 ;;
@@ -17,7 +17,7 @@ while [ $# -gt 1 ]; do
   esac
 done
 if [ $# -ne 1 ]; then
-  echo "usage: $0 [--rtl DIR] [--jobs N] [--seeds N] [--cases \"A B C D E F\"] OUT_DIR"
+  echo "usage: $0 [--patch FILE] [--jobs N] [--seeds N] [--cases \"A B C D E F\"] OUT_DIR"
   exit 2
 fi
 out=$(mkdir -p "$1" && cd "$1" && pwd) || exit 2
@@ -46,7 +46,7 @@ module ICGx1_ASAP7_75t_L (output wire GCLK, input wire CLK, input wire ENA, inpu
 endmodule
 MODEL
 
-# one build per depth, with the files of --rtl in place of the design's own
+# one build per depth, with --patch applied to a copy of the design
 for depth in $depths; do
   build="$out/depth$depth"
   rm -rf "$build"
@@ -54,13 +54,13 @@ for depth in $depths; do
   sources=""
   for file in $files; do
     name=$(basename "$file")
-    if [ -n "$rtl_dir" ] && [ -f "$rtl_dir/$name" ]; then
-      cp "$rtl_dir/$name" "$build/rtl/$name"
-    else
-      cp "$root/$file" "$build/rtl/$name"
-    fi
+    cp "$root/$file" "$build/rtl/$name"
     sources="$sources $build/rtl/$name"
   done
+  if [ -n "$patch_file" ] && ! patch --batch --forward --quiet -p1 -d "$build/rtl" < "$patch_file" > "$build/patch.log" 2>&1; then
+    echo "power_up: $patch_file does not apply to the design, see $build/patch.log"
+    exit 2
+  fi
   sed -i "s/parameter int GATHER_DEPTH = [0-9]*/parameter int GATHER_DEPTH = $depth/" "$build/rtl/spicebush_src.sv"
   if ! grep -q "parameter int GATHER_DEPTH = $depth\b" "$build/rtl/spicebush_src.sv"; then
     echo "power_up: GATHER_DEPTH not set to $depth"
@@ -75,8 +75,8 @@ for depth in $depths; do
     echo "power_up: build failed at depth $depth, see $build/build.log"
     exit 2
   fi
-  if [ -n "$rtl_dir" ]; then
-    echo "depth $depth: built with $(cd "$rtl_dir" && ls *.sv | tr '\n' ' ')from $rtl_dir"
+  if [ -n "$patch_file" ]; then
+    echo "depth $depth: built with $patch_file applied"
   fi
 done
 echo "built in $((SECONDS - start_time)) s"
