@@ -7,16 +7,24 @@ own pixel streams, fill stream, APB port and scan ports, and each passes one
 ISP frame bus through from its south edge to its north edge.
 
 Every figure below that comes from the layout was measured on the release
-run R10 of release 1.0.2 (``make signoff`` from a clean clone, commit
-``bc5fe61``) and its sign-off run S11, unless a run is named. R10 skipped
-the ECO stage, so its final database is the routed one. S11 ends SIGNOFF
-FAIL, so this layout is not signed off. Its one failing item is the
-clock-pin slew at TT, where the clock pin of
-``u_gather.gen_reference[7].reference_copy[16]`` reads 84.7 ps in both modes
-against the kit's 60 ps. Every other check passes. The thinnest timing
-margin is hold at FF, met by 5.6 ps on a path between two registers, and the
-SRAM input pins keep at least 16.0 ps at FF, where the SRAM's hold
-constraint comes from its typical-only view (see Estimates).
+run R11 of release 1.0.3 (``make signoff`` from a clean clone, commit
+``e5f047b``) and its sign-off run S13, unless a run is named. R11 differs
+from R10 in the tree stage, which now gives a register that hangs on a clock
+net above the leaves, far from the net's driver, a ``BUFx4_ASAP7_75t_L`` of
+its own (``clkbuf_own_0``, for
+``u_gather.gen_reference[7].reference_copy[16]``). R11's ECO stage ran one
+round, which swapped one buffer (``input4320``) to RVT for a hold miss of
+3.3 ps, and a second round found nothing to repair, so the final database is
+the ECO stage's.
+
+S13 ends SIGNOFF FAIL, so this layout is not signed off. Its one failing
+item is the pending row for the clock-pin slew at TT, which sign-off rejects
+because nothing fails under it any more. The worst clock-pin slew at TT now
+reads 40.7 ps in both modes against the kit's 60 ps, and every other check
+passes. The thinnest timing margin is hold at FF, met by 0.2 ps on a path
+between two registers of the scheduler, and the SRAM input pins keep at
+least 14.6 ps at FF, where the SRAM's hold constraint comes from its
+typical-only view (see Estimates).
 
 
 Hand-off views
@@ -90,7 +98,7 @@ The committed mode files give every port delay against a reference pin, the
 clock pin of the register nearest the mean clock arrival, and the helper
 picks that register from the extracted tree when the file is read. Sign-off
 reads each corner in a session of its own, so the pick can differ by corner.
-In S11 it did for both clocks:
+In S13 it did for both clocks:
 
 .. list-table::
    :header-rows: 1
@@ -100,19 +108,20 @@ In S11 it did for both clocks:
      - ``clk`` reference register
      - ``pclk`` reference register
    * - SS
-     - ``u_gather.flt_quads[194]``
-     - ``u_apb.g_term[1].value[6]``
+     - ``u_composite.staged_ambient[12]``
+     - ``u_apb.g_term[3].value[10]``
    * - TT
-     - ``u_sched.occupied[3]``
-     - ``u_apb.g_term[0].value[16]``
+     - ``u_composite.staged_ambient[23]``
+     - ``u_apb.g_term[10].value[9]``
    * - FF
-     - ``u_filter.term_corner[1]``
-     - ``u_apb.g_term[10].value[18]``
+     - ``u_gather.gen_slot[0].gen_row[1].gen_column[1].quad[40]``
+     - ``u_apb.g_term[3].value[7]``
 
-The SS register arrives 7.5 ps after the mean at FF, and the FF register
-6.3 ps after the mean at SS (S11's clock sink latencies), so one file for both
-corners would move the ``clk`` port budgets by that much at one of them. ``make
-write-views`` therefore writes one standalone SDC for each mode and corner
+In S13's clock sink latencies the FF register arrives 3.4 ps after the mean
+at SS, and the SS register 0.1 ps after the mean at FF, so one file for both
+corners would move the ``clk`` port budgets by up to 3.4 ps at SS. On R10
+the same offsets were 6.3 and 7.5 ps. ``make write-views`` therefore writes
+one standalone SDC for each mode and corner
 (``scripts/standalone_sdc.tcl``). It reads the committed mode file as
 sign-off does, with the final database and its SPEF loaded at that corner,
 and writes the same commands with the helper's pick in place. Every port
@@ -133,14 +142,14 @@ another file, names a path, or has a port delay without a reference pin.
 ``tests/cases/standalone_sdc/`` and on a copy of the ``func`` SS file with the
 fill budget cut from 610 to 600 ps.
 
-The four pairs read identical on R10's final database, in the ``make
-write-views`` step of R10, and their worst slacks are S11's. The standalone
-files name the same SS and FF reference registers that S11 picked. On R8's
+The four pairs read identical on R11's final database, in the ``make
+write-views`` step of R11, and their worst slacks are S13's. The standalone
+files name the same SS and FF reference registers that S13 picked. On R8's
 final database the ``func`` SS file was also read alone in OpenSTA's
 ``sta``, with the hand-off netlist and SPEF instead of the database, and
 gave the same worst setup and hold slack as in OpenROAD (+47.271 and +23.027
-ps). That reading has not been repeated on R10, and the other three files
-were never read that way.
+ps). That reading has not been repeated on R10 or R11, and the other three
+files were never read that way.
 
 .. list-table::
    :header-rows: 1
@@ -153,44 +162,45 @@ were never read that way.
      - Figures compared
    * - ``func``
      - SS
-     - +79.919
-     - +21.525
-     - 10,100 lines, identical
+     - +68.543
+     - +22.696
+     - 10,101 lines, identical
    * - ``func``
      - FF
-     - +242.983
-     - +5.619
-     - 10,088 lines, identical
+     - +227.774
+     - +0.215
+     - 10,089 lines, identical
    * - ``shift``
      - SS
-     - +407.105
-     - +21.525
-     - 19,600 lines, identical
+     - +407.393
+     - +22.696
+     - 19,607 lines, identical
    * - ``shift``
      - FF
-     - +654.143
-     - +5.619
-     - 19,600 lines, identical
+     - +653.500
+     - +0.215
+     - 19,602 lines, identical
 
 Estimates
 ~~~~~~~~~
 
 The SRAMs have a typical-only view, which the constraints derate by 10%. In
 the functional models no port arc passes through an SRAM, because every port
-reaches a register first. The model sessions on R2, R4, R8, R9 and R10 found
-no path from an input through an SRAM's data pins, and none from an SRAM's
-outputs to an output. In the shift models, ``scan_en`` reaches the chip
-enable of every SRAM, which it holds low during shift, so its setup and hold
-arcs rest on the SRAM views and are estimates. So are the block's own timing
-of the paths into and out of the banks and the delay memory (the bank read
-stage, the scheduler loop's bank pins and the SRAMs' hold checks) and the
-SRAM power in every power figure. In S11 the worst of these checks at FF, in
-both modes, is ``u_delay.read_pointer[0]`` to
-``u_delay.u_delay_ram.u_ram/addr_in[0]`` at +16.0 ps, and the own check
-``make check-sram-hold`` reads the same (+16.044 ps). S9 on R9 read +8.8 ps,
-and S7 on R8 +0.094 ps at ``u_bank1.u_ram/ce_in``. That margin is an
-estimate too and must be checked against the real SRAM's fast view. The GDS
-holds no SRAM layout at all. The views come from R10's final database.
+reaches a register first. The model sessions on R2, R4, R8, R9, R10 and R11
+found no path from an input through an SRAM's data pins, and none from an
+SRAM's outputs to an output. In the shift models, ``scan_en`` reaches the
+chip enable of every SRAM, which it holds low during shift, so its setup and
+hold arcs rest on the SRAM views and are estimates. So are the block's own
+timing of the paths into and out of the banks and the delay memory (the bank
+read stage, the scheduler loop's bank pins and the SRAMs' hold checks) and
+the SRAM power in every power figure. In S13 the worst of these checks at
+FF, in both modes, is ``u_delay.read_pointer[0]`` to
+``u_delay.u_delay_ram.u_ram/addr_in[0]`` at +14.6 ps, and the own check
+``make check-sram-hold`` reads the same (+14.565 ps). S11 on R10 read
++16.0 ps at the same pin, S9 on R9 +8.8 ps, and S7 on R8 +0.094 ps at
+``u_bank1.u_ram/ce_in``. That margin is an estimate too and must be checked
+against the real SRAM's fast view. The GDS holds no SRAM layout at all. The
+views come from R11's final database.
 
 
 Port timing
@@ -267,7 +277,7 @@ east edge lie anywhere within its range.
      - ``clk``
      - 2,000 in ``shift``, held at 0 in ``func``
 
-R10's views carry the pin placement in the table, as R4's did.
+R11's views carry the pin placement in the table, as R4's did.
 
 The port delays count from the mean clock arrival at the block's registers,
 not from the ``clk`` pin, so the SoC's registers on these interfaces must be
@@ -301,7 +311,7 @@ Clocks and resets
 The insertion delays below are the latency of the rising edge from the clock
 pin to the flops' clock pins, taken midway between the early and the late
 arrival so that the 5% derate counts once. The skew is the spread of those
-latencies. They were measured by ``flow/timing_model.tcl`` on R10's final
+latencies. They were measured by ``flow/timing_model.tcl`` on R11's final
 database and its extracted parasitics, in the functional mode (the shift
 mode gives the same figures). The ``clk`` flops include the 96 spare flops
 (see `Spare cells`_) and the core's three plain flops (see `Scan`_).
@@ -319,34 +329,49 @@ mode gives the same figures). The ``clk`` flops include the 96 spare flops
    * - ``clk``
      - SS
      - 9,062
-     - 308.9 / 362.2 / 419.9
-     - 111.0
-     - 301.7 / 460.1
+     - 308.4 / 364.1 / 420.0
+     - 111.7
+     - 301.5 / 456.7
    * - ``clk``
      - FF
      - 9,062
-     - 191.2 / 221.8 / 253.5
-     - 62.3
-     - 187.7 / 269.2
+     - 190.6 / 223.2 / 257.9
+     - 67.3
+     - 187.0 / 274.6
    * - ``pclk``
      - SS
      - 397
-     - 153.0 / 157.8 / 166.2
-     - 13.1
-     - 148.9 / 197.0
+     - 152.9 / 158.0 / 166.7
+     - 13.8
+     - 148.7 / 197.5
    * - ``pclk``
      - FF
      - 397
-     - 92.4 / 95.5 / 101.6
-     - 9.1
-     - 90.4 / 106.2
+     - 92.3 / 95.8 / 102.1
+     - 9.8
+     - 90.3 / 106.7
 
-The nine SRAM clock pins sit on the ``clk`` register tree at 377.5 to
-410.9 ps at SS and 227.5 to 254.1 ps at FF. The latest flops sit behind the
-gather unit's clock gates, in a gather slot at SS and among the filter quads
-at FF. The SoC's tree must therefore reach each instance's ``clk`` pin about
-360 ps (SS) before it reaches the SoC's own registers on the block's ports.
-The Liberty's tree arcs give the top's timing the same figure.
+The nine SRAM clock pins sit on the ``clk`` register tree at 376.0 to
+407.4 ps at SS and 226.7 to 252.0 ps at FF. The latest flops sit behind the
+gather unit's clock gates, in a gather slot at both corners. The SoC's tree
+must therefore reach each instance's ``clk`` pin about 364 ps (SS) before it
+reaches the SoC's own registers on the block's ports. The Liberty's tree
+arcs give the top's timing the same figure.
+
+Note that these insertion delays start from an ideal edge on the ``clk``
+pin, because the views' model SDC leaves out ``set_driving_cell``. The pin,
+at y 106.86 um on the west edge, drives a single wire of about 79 um to the
+first buffer of the tree, ``wire5639`` (a ``BUFx6f_ASAP7_75t_SL`` at
+x 55.7 um, y 83.0 um, which the tree stage's clock-net repair inserted).
+Sign-off keeps the SDC's ``BUFx2_ASAP7_75t_R`` driving cell on that pin, and
+the slow edge that it gives the long wire moves every register later. In an
+SS session on R11's final database and SPEF with the propagated clock, the
+mean rising arrival at the ``clk`` flops (clock gates and SRAMs left out,
+early and late averaged) is 405.4 ps with ``constraints/func.sdc`` against
+364.1 ps with the views' ``model/func.sdc``, 41.3 ps later. The first figure
+is also S13's mean clock arrival, and R10 gave 403.9 and 362.2 ps the same
+way. The SoC's own clock driver will likewise add its delay into that wire,
+on top of the figures in the table.
 
 Both resets are synchronized inside the block, ``rst_n`` on ``clk`` and
 ``presetn`` on both ``pclk`` and ``clk``, so the SoC can drive them from any
@@ -406,7 +431,7 @@ stages have no enable and no reset, so the bus is never held by either of
 the block's resets, and their contents are undefined for the first two
 cycles after power-up. Stage 1 sits within 20 um of the south pins and stage
 2 within 20 um of the north pins, which leaves each side the 523 ps that the
-specification gives it inside the block. On R10's final database every
+specification gives it inside the block. On R11's final database every
 stage-1 flop lies within 10.8 um of the south edge and every stage-2 flop
 within 11.9 um of the north edge (to the far side of the cell). During scan
 shift both stages are part of the ``clk`` chains and the bus outputs carry
@@ -425,7 +450,7 @@ the 16 chains below. Each chain stays within one clock domain, so the block
 needs no lockup latches, and the test controller must shift each chain on its
 own clock. The scan flops drive the chain from their inverted output, so the
 data are inverted at every flop, and a chain of odd length delivers the
-inverse of what was shifted in. The lengths are those of R10's final
+inverse of what was shifted in. The lengths are those of R11's final
 netlist, traced from each ``scan_in`` port in ``spicebush_src_chains.txt``,
 which also gives every chain's flop order. The ``clk`` chains hold 8,963
 flops, four more than R9's, because the core's hold-off after ``presetn``
@@ -520,10 +545,10 @@ them.
 Every spare is LVT, the block's primary threshold voltage. A metal-only ECO
 cannot change an implant, so the threshold voltage is fixed when the cells
 are placed, and LVT keeps their leakage low and does not add to the SLVT
-share. In all the spares are 1,056 cells and 113.4 um2. R10, the first
-routed layout with them, has 58,200 placed cells against the ceiling of
-100,000, an SLVT share of 12.4% (7,233 cells) against the limit of 32%,
-8,479.1 um2 of cell area and 58.2% utilization.
+share. In all the spares are 1,056 cells and 113.4 um2. R11 has 58,235
+placed cells against the ceiling of 100,000, an SLVT share of 12.4% (7,248
+cells) against the limit of 32%, 8,482.6 um2 of cell area and 58.2%
+utilization.
 
 The clusters stand on a regular 12 x 8 lattice over the core, with a pitch
 of 16.52 um in x and 15.49 um in y, one at the centre of each lattice cell.
@@ -566,7 +591,7 @@ layout.
 
 .. spare table start
 
-.. list-table:: Spare clusters in die coordinates, generated by ``scripts/spare_table.tcl`` from the database of R10
+.. list-table:: Spare clusters in die coordinates, generated by ``scripts/spare_table.tcl`` from the database of R11
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -850,7 +875,7 @@ the block signals use M1 to M7, and M8 and M9 carry the power grid alone, so
 no SoC signal may cross the block. The block's static IR drop is held to 3%
 per rail with 2.0 mW assumed for each ``fakeram_256x64`` and 0.6 mW for the
 ``fakeram_32x46``. Sign-off adds these figures to the SRAMs' own Liberty
-power, so in the workload of run S11 each bank draws about 4.6 mW and the
+power, so in the workload of run S13 each bank draws about 4.6 mW and the
 delay memory about 3.2 mW.
 
 The drop is computed with the SoC's bumps as ideal supplies. We assume that
@@ -878,7 +903,7 @@ own IR-drop limit must be shared out between the levels, and the bumps and
 package that feed the M9 pins must be budgeted for what is left after the
 block's share.
 
-With this model, S11 reads a worst static drop of 1.76% (12.3 mV) on VDD and
+With this model, S13 reads a worst static drop of 1.76% (12.3 mV) on VDD and
 1.59% (11.1 mV) on VSS, both at the delay memory near (185.9, 64.0) um. The
 power on the bench's ``workload`` run at TT is 54.2 mW: 40.2 mW in the
 SRAMs, 3.7 mW in the clock tree and 1.3 mW of leakage.
@@ -887,13 +912,14 @@ Coarser bump arrays
 ~~~~~~~~~~~~~~~~~~~
 
 The study in this section was made on R8's build, the layout of release 1.0,
-and none of its figures is R10's. The SoC must feed each rail from 16 um
-pads on a pitch of at most 43.2 um in both directions, every pad over a
-strap of its own rail. That array met the 3% limit at every placement that
-we tried, including the one farthest from the delay memory (VDD 2.81%). 8 um
-pads passed too, but VDD then read 2.96% at the far placement, which leaves
-too little margin to rely on. A 64.8 um array passed only where it put pads
-of the rail close to the delay memory, so an SoC that uses a coarser array,
+and has not been repeated on R10 or R11, so none of its figures comes from
+the current layout. The SoC must feed each rail from 16 um pads on a pitch
+of at most 43.2 um in both directions, every pad over a strap of its own
+rail. That array met the 3% limit at every placement that we tried,
+including the one farthest from the delay memory (VDD 2.81%). 8 um pads
+passed too, but VDD then read 2.96% at the far placement, which leaves too
+little margin to rely on. A 64.8 um array passed only where it put pads of
+the rail close to the delay memory, so an SoC that uses a coarser array,
 smaller pads or pads that miss the straps must be checked again with its own
 bump positions.
 
@@ -906,7 +932,7 @@ pitch stays a multiple of the 21.6 um strap pitch, so every pad lies over a
 strap of its rail, and an array is placed by naming one of its pads. Each
 rail's drop depends only on its own pads, so one run can place the two rails
 differently. Run IR1 is the release model and reads S7's figures. With the
-same model on R10, S11 reads 1.76% and 1.59% (see `Power`_).
+same model on R11, S13 reads 1.76% and 1.59% (see `Power`_).
 
 .. list-table::
    :header-rows: 1
