@@ -17,14 +17,14 @@ round, which swapped one buffer (``input4320``) to RVT for a hold miss of
 3.3 ps, and a second round found nothing to repair, so the final database is
 the ECO stage's.
 
-S13 ends SIGNOFF FAIL, so this layout is not signed off. Its one failing
-item is the pending row for the clock-pin slew at TT, which sign-off rejects
-because nothing fails under it any more. The worst clock-pin slew at TT now
-reads 40.7 ps in both modes against the kit's 60 ps, and every other check
-passes. The thinnest timing margin is hold at FF, met by 0.2 ps on a path
-between two registers of the scheduler, and the SRAM input pins keep at
-least 14.6 ps at FF, where the SRAM's hold constraint comes from its
-typical-only view (see Estimates).
+S13 failed on one item alone, the pending row that release 1.0.2 had left
+for the clock-pin slew at TT, because nothing failed under it any more. With
+the row removed, run S14 (``signoff run --release`` on R11's build) gave
+SIGNOFF PASS, 29 checks passing and five not applicable. The worst clock-pin slew at TT reads
+40.7 ps in both modes against the kit's 60 ps. The thinnest timing margin is
+hold at FF, met by 0.2 ps on a path between two registers of the scheduler,
+and the SRAM input pins keep at least 14.6 ps at FF, where the SRAM's hold
+constraint comes from its typical-only view (see Estimates).
 
 
 Hand-off views

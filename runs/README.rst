@@ -588,3 +588,53 @@ named.
      - 0 (deck), 0 router
      - 8,479
      - 14_release_1_0_2.rst
+   * - CT1
+     - working copy (as d923b5f)
+     - tree stage on R10's ``3_place.odb`` with the own-buffer step: one register given a buffer, worst clock slew estimate 39.3 ps at SS (R10: 56.0)
+     - +8.2 (flow, tree)
+     - 0
+     - +9.7 (flow, tree)
+     - 
+     - 
+     - 
+     - 15_release_1_0_3.rst
+   * - LT1
+     - working copy
+     - one SS session on R10's final database: mean ``clk`` flop arrival 362.2 ps with the views' model SDC and 403.9 ps with ``constraints/func.sdc``, the gap being the SDC's driving cell into the ``clk`` pin's 79 um wire
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15_release_1_0_3.rst
+   * - R11
+     - e5f047b
+     - release run 1.0.3: ``make signoff`` from a clean clone, empty build; databases up to ``3_place.odb`` R10's byte for byte; routed clean in 1 h 45 min (12 threads, seven iterations); ECO round 1 swapped one buffer to RVT for hold, round 2 clean
+     - +53.0 (flow, routed)
+     - 0
+     - -3.3 (flow, routed), +0.2 after the ECO round
+     - 0
+     - 0 router
+     - 8,483
+     - 15_release_1_0_3.rst
+   * - S13
+     - e5f047b
+     - whole sign-off run on R11 inside ``make signoff``, both modes, SS/TT/FF: SIGNOFF FAIL, 27 checks pass, ``clocks`` fails only on its pending row, under which nothing fails any more (clock-pin slew 40.7 ps at TT); lock compared, figures recorded
+     - +68.5
+     - 0
+     - +0.2
+     - 
+     - 0 (deck), 0 router
+     - 8,483
+     - 15_release_1_0_3.rst
+   * - S14
+     - ad9a8e1
+     - ``signoff run --release`` on R11's build from a clean clone with the lock folder beside it, pending list empty: SIGNOFF PASS, 29 checks pass (lock and record compared, 17 of 17 against S13)
+     - +68.5
+     - 0
+     - +0.2
+     - 
+     - 0 (deck), 0 router
+     - 8,483
+     - 15_release_1_0_3.rst
